@@ -3,7 +3,7 @@
 package iq_pkg;
 
   // Sizes
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = 6;
   localparam int BANKS = 6;
   localparam int COLUMNS = BANKS * ENTRIES;
   localparam int SLOT_BITS = $clog2(ENTRIES);
