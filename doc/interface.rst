@@ -1,7 +1,7 @@
 Interface of the issue scheduler
 ================================
 
-``issue_scheduler`` takes up to four renamed micro-ops per cycle from rename, holds them in six issue banks until their operands and predicates are ready, and sends up to six of them per cycle to the execution ports. This document states what you see at its ports and registers, cycle by cycle, so that you can drive and check the block from it. The numbers that follow from the package (``rtl/iq_pkg.sv``) are given for ``ENTRIES = 8``.
+``issue_scheduler`` takes up to four renamed micro-ops per cycle from rename, holds them in six issue banks until their operands and predicates are ready, and sends up to six of them per cycle to the execution ports. This document states what you see at its ports and registers, cycle by cycle, so that you can drive and check the block from it. Each bank holds ``ENTRIES`` = 6 entries (``rtl/iq_pkg.sv``), so there are 36 entries with indices ``bank * 6 + slot`` from 0 to 35. The specification allows 6 to 10, and 6 brings the block nearest its planned 50,000 cells (runs/).
 
 Clocks and cycles
 -----------------
@@ -341,7 +341,9 @@ Register ring
 
 A ring packet is one ``ring_clk`` cycle with ``valid`` high. A request has ``ack`` 0, a ``write`` bit, a 12-bit address and 32 bits of write data. This node answers addresses ``0x300`` to ``0x3FF`` and forwards every other packet, and every response (``ack`` 1), unchanged and one ``ring_clk`` cycle later. A request to this node is taken off the ring and answered by one response packet with ``ack`` 1, the request's address, the read data (0 for a write), and ``write`` 1 when the access failed or 0 when it succeeded. The response leaves a few ``ring_clk`` cycles after the request, because the registers behind it are in the core domain.
 
-The ring master keeps one packet outstanding and waits for it to return before it sends the next, so a forwarded packet never meets a response of this node.
+The ring master keeps one packet outstanding and waits for it to return before it sends the next, so a forwarded packet never meets a response of this node. An address whose two low bits are not zero fails. The crossing to the core domain needs ``core_clk`` at least as fast as ``ring_clk``, which holds in both modes.
+
+A core reset is seen in the ring domain at once. An access that is open when it starts fails, and so does an access to a core-side register taken up to the fourth ``ring_clk`` edge after the core domain leaves reset. An access whose core side had already completed less than about three ``ring_clk`` cycles before the reset may still succeed, because it took effect before the reset cleared the register.
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +403,7 @@ Each clock domain has its own reset pin, synchronized in its own domain. Asserti
      - the ring node's registers and any open request
    * - other domain
      - the ring keeps running: packets are forwarded, ID is answered, core-side registers fail
-     - the core keeps scheduling, and an access that was open ends without effect on the core side
+     - the core keeps scheduling; an access that was open gets no response, and a write may or may not have taken effect
 
 After a core reset, the outside must not return a load completion for a load that was issued before the reset.
 
@@ -445,4 +447,4 @@ Where requests meet
    * - a ring access open when the core resets
      - the access fails and has no effect after the reset
    * - a ring reset while the core side is answering
-     - the core side drops the access when it sees the request fall; no response is sent
+     - the core side completes or drops the access when it sees the request fall; no response is sent, so the master must read back a register it wrote

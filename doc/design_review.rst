@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan in `Plan of the issue scheduler <plan.rst>`_ was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding is a concrete case, worked through the plan, that fails. The plan was then fixed as the table states. Findings R1 to R14 come from the first reading, which covered ordinary operation, limits and resets, and the budgets. Findings S1 to S5 come from a second reading of the fixed plan. A later change to the architecture gets the same review, and its findings are added here.
+
+Bench runs are named by their ``+test=`` argument. Placed timing, the IR figures and the drop map are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A compare writes flags tag F and a branch or select in the same group reads F. The reader finds the previous writer's resolved NZCV in the flags table and issues early on the wrong side.
+     - high
+     - In W the predicate is taken first from an older writer of the same tag in the same group, and it is then unresolved and waits on that tag.
+     - ``directed`` (writer and reader in one group, every slot order), ``random``
+   * - R2
+     - A flags result is registered in cycle c and its reader is in W in c+1. Resident entries have already seen the result, the table is written only at the end of c+1, and the reader never resolves.
+     - high
+     - W also compares against the flags results registered in the same cycle, and the table is written from the same register.
+     - ``flags_timing`` (reader in W at every offset from c-1 to c+2, on every flags port)
+   * - R3
+     - Only the new row of the age matrix is written. A in slot 3, B in slot 6 with row 6 = {3}, A freed, C written to slot 3 with row 3 = {6}. B and C each see the other as older, and the bank hangs or grants two.
+     - high
+     - Writing slot n sets row n to every valid entry of the bank and clears bit n in every other row.
+     - RTL assertion in ``issue_bank`` that exactly one of [i][j] and [j][i] is set for every valid pair, ``directed`` (slot reuse), ``random``
+   * - R4
+     - Bank 3 grants a multiply in cycle s and an independent ALU micro-op in s+2. Both results leave port 3 in s+3, and the delayed one breaks the fixed wakeup time.
+     - medium
+     - Bank 3 blocks single-cycle grants two cycles after each multiply grant, from registered state.
+     - ``directed`` (multiply, then a ready ALU micro-op in bank 3), ``random``
+   * - R5
+     - With steering in program order, groups {ALU, ALU, ALU, branch} and {ALU, ALU, ALU, multiply} alternate. The third ALU micro-op cannot tell which of banks 0 and 3 to leave free, every other group splits, and dispatch falls to about 2.7 per cycle.
+     - medium
+     - Branch and multiply are placed first on banks 0 and 3, then the ALU micro-ops in program order, by a parallel count.
+     - ``workload`` with such groups, ``FIGURE dispatch_per_cycle`` at least 4.0
+   * - R6
+     - ``core_rst_n`` falls in cycle 0 and a plain two-flop synchronizer resets the logic at edge 3. The registered ``disp_ready`` stays high and up to three groups are taken in reset. On the ring, packets are taken, ``ring_out_valid`` stays high for up to 30 ns, and a packet in the first cycle after release is lost.
+     - high
+     - ``reset_sync`` asserts asynchronously (DFFASRHQNx1, out of the chains, bypassed by ``test_mode``) and gates the ports directly. The release latency is specified.
+     - ``core_reset``, ``ring_reset`` (each reset from the cycle its pin falls, in mid-traffic, and an access in the first cycle after release)
+   * - R7
+     - A core reset alone while a ring read of the temperature is open. ``ring_node`` raises a request that ``sensor_control`` never acknowledges and hangs, or the core resets after acknowledging and before the ring samples the data, which the reset has cleared, and the ring returns wrong data with a normal response.
+     - high
+     - A four-phase handshake, in which a reset clears only the request or acknowledge and never the held data. The core reset state is synchronized into the ring domain, and ``ring_node`` answers with an error during a core reset.
+     - ``core_reset`` (core reset during a ring read and a ring write), ``ring_reset`` (ring reset during a core-side update)
+   * - R8
+     - After a core reset, slot 34 holds a new load that has not been granted, and an old completion for index 34 arrives. The column clears and the new load is freed without issuing.
+     - medium
+     - A completion acts only on an entry marked as a granted load. The interface requires that no completion of a load granted before a core reset is returned after it.
+     - ``directed`` (completion for an entry that is not a granted load), ``core_reset``
+   * - R9
+     - The throttle goes through a register beside the sensor. Grants are limited from w+1 and ``iss_valid`` drops only at w+3, exactly the bound.
+     - medium
+     - The registered sensor output meets a registered rotating pair pointer at the last gate of each grant, so ``iss_valid`` drops at w+2.
+     - ``droop``, ``FIGURE throttle_cycles`` at most 3 (2 expected)
+   * - R10
+     - The W stage with the buffer, fusion, a four-step steering chain, fan-out, a 4:1 write multiplexer and 156 um of wire to the far macro adds up to about 980 ps of about 1,000 ps.
+     - high
+     - Payloads and matrix vectors travel ahead of the steering select and are picked at each bank. Steering is a parallel count.
+     - placed timing at SS in ``runs/``, worst W-stage path
+   * - R11
+     - The wakeup-select loop with an index decode takes about 850 ps, and load completions registered at the south edge add about 150 ps of wire and decode (about 930 ps).
+     - high
+     - One wire for each column and no decode. Completions are decoded before a register at the center of the bank band, with the flags results beside them.
+     - placed timing at SS in ``runs/``, worst wakeup-select path
+   * - R12
+     - A 1% limit on each rail at the sensor lets VDD drop 7 mV and VSS rise 7 mV, 2% across the sensor. A single-cut stack from M5 to M8 alone drops about 20 mV at 0.57 mA.
+     - medium
+     - The limit is VDD drop plus VSS rise, at most 1%, at the sensor's pins. Via arrays of many cuts and a feed point sit over the sensor.
+     - the project's IR script at the sensor's pins, on sign-off's voltage files, figure in ``runs/``
+   * - R13
+     - Sparse M7 over the macro band puts 36 mW into a 17 um strip. The M6 drop is 2.1% at a 30 um M7 pitch and 3.7% at 40 um, beyond the 3% budget.
+     - medium
+     - A VDD and VSS M7 pair over every macro column, M6 widened over the band, and feed points over it.
+     - ``signoff`` ``ir`` check, drop map in ``runs/``
+   * - R14
+     - The slot's named fields leave 97 bits for opcode and immediate, so a single micro-op needs 141 payload bits and a fused pair about 158. A fourth macro per bank does not fit the south edge.
+     - medium
+     - A fixed 138-bit payload layout. Fields that only the scheduler needs stay in the entry, and a producer with three sources is never fused.
+     - payload table in `Interface of the issue scheduler <interface.rst>`_, ``directed`` (a fused pair that reads every payload field)
+   * - S1
+     - A fused pair whose producer writes the flags that the select reads waits on its own flags result and hangs. A producer that reads flags cannot keep its own flags source in the fused entry.
+     - high
+     - A producer that reads or writes flags is never fused, and neither is a select that writes flags.
+     - ``directed`` (producer writing flags, producer reading flags)
+   * - S2
+     - A fused select whose producer feeds its false operand picks the wrong side.
+     - high
+     - The condition code is inverted in the entry and in the payload. Selects with AL or NV are never fused.
+     - ``directed``, ``random`` (both operand orders)
+   * - S3
+     - A flags table that resets to unresolved hangs the first reader of the architectural flags.
+     - high
+     - A core reset marks all 32 tags resolved with NZCV 0000.
+     - ``directed`` (first micro-op reads flags), ``core_reset`` (first reader after a reset)
+   * - S4
+     - A core reset shorter than a ``ring_clk`` period, between two ring edges, lets an open ring write take effect after its error response, or the ring domain misses the reset altogether.
+     - medium
+     - An asynchronously set flop in the ring domain captures the core reset and holds it until ``ring_node`` drops its request. After its reset, ``sensor_control`` must see the request low before it accepts one.
+     - ``core_reset`` (short reset between ring edges, write open during the reset)
+   * - S5
+     - The ring has no stall, so a delayed response could collide with a passing packet, and a second access could find the handshake busy.
+     - medium
+     - The interface states that the ring master keeps one packet outstanding, and the bench asserts it.
+     - ``ring``
+
+The review also corrected two figures of the plan. The macro has 152 signal pins (154 with its supplies), and its derated read time is 240 ps, not the 218 ps of its typical view.

@@ -1,0 +1,12 @@
+Issue scheduler
+===============
+
+These documents specify ``issue_scheduler``, the integer issue scheduler of the core, with its droop sensor.
+
+* `Plan of the issue scheduler <plan.rst>`_, with the pipeline, units, clocks, floorplan, power grid and the derived budgets
+* `Interface of the issue scheduler <interface.rst>`_, with the ports, registers and behaviour cycle by cycle
+* `Droop sensor <sensor.rst>`_, with the sensor's views and budgets
+* `Integration notes <integration.rst>`_, with what the block needs from its neighbours, and the hand-off views
+* `Design review <design_review.rst>`_, with the faults found in the plan, their fixes and the tests that cover them
+
+Measured results are recorded in ``runs/``.

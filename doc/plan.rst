@@ -1,0 +1,465 @@
+Plan of the issue scheduler
+===========================
+
+``issue_scheduler`` is the integer issue scheduler of a wide out-of-order core. It takes up to four renamed micro-ops per cycle from rename, merges an inserted select with its producer where it can, and holds the micro-ops in six issue banks, one for each issue port, until their operands and predicates are ready. Every cycle each bank grants its oldest ready entry, if it has one, and reads that entry's 138-bit payload from its own payload macros. The block sustains four dispatched and up to six issued micro-ops per cycle. The power team's droop and thermal sensor sits inside it, and the L2-to-fetch fill bus passes through it.
+
+The block is one flat ASAP7 level of about 50,000 cells and 18 SRAM macros, timed at 900 MHz (1.111 ns) at SS, 0.63 V and 100 C. Each of the 96 cores of the server processor carries one instance. What you see at the ports and registers is specified in `Interface of the issue scheduler <interface.rst>`_, and the sensor's views are described in `Droop sensor <sensor.rst>`_.
+
+The banks follow a comparable core that serves each of its integer pipelines from an independent issue queue and has two address-generation ports [A76]_ (sections Execution Units and Memory subsystem). The fill bus has the width of that core's 256-bit read interface from the L2 cache to its instruction cache [A76]_ (section Front-end).
+
+Banks and ports
+---------------
+
+The size parameter ``ENTRIES`` sets the entries of each bank. It is 8 in this plan and may be set from 6 to 10. A value above 8 lengthens the wakeup-select loop, so it must be checked at placement. An entry index is ``bank * ENTRIES + slot`` in 6 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank and issue port
+     - Micro-ops
+   * - 0
+     - ALU and branch
+   * - 1, 2
+     - ALU
+   * - 3
+     - ALU and multiply
+   * - 4, 5
+     - address generation (loads and stores)
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - D
+     - t
+     - The rename link hands over a group of up to four slots, and the group is registered in the dispatch buffer.
+   * - W
+     - t+1
+     - Fusion, steering, the dispatch compare and the predicate lookup work on the head group. The new entries, their matrix rows, their age rows and their payloads are written at the end of the cycle.
+   * - S
+     - t+2
+     - Each bank finds its ready entries and grants the oldest. The granted slot is the payload read address.
+   * - R
+     - t+3
+     - The payload is read from the bank's three macros and loaded into the issue register.
+   * - I
+     - t+4
+     - The issue port shows the micro-op for one cycle.
+
+A micro-op that is ready on arrival shows at its issue port 4 cycles after the handshake, one cycle inside the bound of 5. The dispatch compare shares W with steering, because a stage of its own would use that spare cycle.
+
+In W the four payloads and their matrix vectors leave the dispatch buffer toward all six banks at once, and each bank picks its own with the steering result. Only the few steering select wires arrive late at the banks. Steering itself is a parallel count over the group, not a chain of bank choices.
+
+An entry keeps one dependency vector for each side of a select, with a bit for every entry index. When its predicate resolves, the condition code picks the live side, and only that side gates readiness. A granted single-cycle producer drives its matrix column, one wire for each entry and without a decode, through all six banks. Its dependents can then be granted in the very next cycle, so the wakeup-select loop closes in one cycle and is the critical path of the block. Load completions are decoded to one-hot columns and registered at the center of the bank band together with the flags results, and a dependent of a load can be granted in the cycle after its index arrives. The wakeup time of every kind of entry is given in the interface.
+
+The sensor's droop warning is valid 150 ps after the clock edge of cycle w. It is combined with a registered rotating pair pointer at the last gate of each bank's grant, so the grants of cycle w are already limited to two banks and ``iss_valid`` shows at most two micro-ops from cycle w+2.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instance
+     - Job
+   * - ``dispatch_buffer``
+     - ``u_dispatch_buffer``
+     - holds two groups behind the rename link and drives the registered ``disp_ready``, which is high while a whole group fits
+   * - ``fusion``
+     - ``u_fusion``
+     - merges an inserted select with its producer in the same group into one entry
+   * - ``steering``
+     - ``u_steering``
+     - places at most one micro-op on each bank per cycle, branch and multiply first on banks 0 and 3, then ALU micro-ops in program order on the ALU banks left, and address micro-ops on banks 4 and 5
+   * - ``dispatch_compare``
+     - ``u_dispatch_compare``
+     - compares the new sources against the resident destination tags and the older micro-ops of the same cycle, and gives the two matrix vectors of each new entry
+   * - ``flags_table``
+     - ``u_flags_table``
+     - keeps a resolved bit and NZCV for each of the 32 flags tags and looks up the predicates of the new entries
+   * - ``issue_bank``
+     - ``g_bank[0..5].u_bank``
+     - holds the entries with their matrix rows, predicate state and age matrix, selects the oldest ready entry, reads the payload from its three ``payload_ram`` and drives its issue register
+   * - ``wakeup``
+     - ``u_wakeup``
+     - registers the flags results and load completions and clears the matrix columns of producers whose results are available
+   * - ``throttle``
+     - ``u_throttle``
+     - limits grants to two banks per cycle while the droop warning is high and for a few cycles after it falls, and counts warnings
+   * - ``fill_stage``
+     - ``u_fill_stage``
+     - the 280-bit register stage of the fill bus
+   * - ``ring_node``
+     - ``u_ring_node``
+     - register ring node in the ``ring_clk`` domain
+   * - ``sensor_control``
+     - ``u_sensor_control``
+     - core-side registers of the ring and the sensor's trim and enable
+   * - ``droop_sensor``
+     - ``u_sensor``
+     - the power team's droop and thermal sensor, a black box
+   * - ``clock_gate``
+     - one for each gated register group
+     - wrapper of the kit's integrated clock gate
+   * - ``synchronizer``
+     - the request and the acknowledge of the ring crossing
+     - wrapper of a two-flop synchronizer
+   * - ``reset_sync``
+     - ``u_core_reset_sync``, ``u_ring_reset_sync``
+     - reset synchronizer, one for each clock domain
+   * - ``payload_ram``
+     - three in each bank
+     - wrapper of the payload macro
+
+Memories
+--------
+
+Each bank reads its payload from three ``fakeregfile_32x46`` macros of the kit, 18 in all, each behind ``payload_ram``. Three macros of 46 bits give exactly the 138 bits of the payload. Only the first ``ENTRIES`` rows are used. A row is always written at least one cycle before it can be read, so a write and a read of one row never meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Value
+   * - words and bits
+     - 32 x 46, one read port and one write port
+   * - size
+     - 6.08 x 16.8 um
+   * - pins
+     - 152 signal pins, all on the west edge on M4, and the supplies on M4
+   * - timing view
+     - a typical (0.7 V) Liberty only
+   * - read time
+     - 218 ps in the typical view, 240 ps derated
+   * - address setup
+     - 50 ps in the typical view, 55 ps derated
+
+Because the kit has no slow or fast view of the macro, sign-off derates these instances by 10%. Every figure that rests on this view is an estimate, also after placement. The kit's Verilog model does not have the ports of its LEF and Liberty, so the project writes its own.
+
+Sensor
+------
+
+The sensor ``u_sensor`` is about 10 x 8 um, rounded up to the site and row grid. Its pins and supplies are on M5, and its body blocks M1 to M4. It is clocked by ``core_clk``, and its outputs are valid 150 ps after its clock pin at every corner. It must sit within 20 um of the center of the wakeup matrices, with a 2 um halo that holds no cells. No signal below M5 may cross it or its halo. The trim and the temperature readout go through the register ring.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Enters
+     - Drives
+   * - ``core_clk``
+     - 900 MHz (1.111 ns)
+     - middle of the north edge
+     - the sensor and every unit except ``ring_node``
+   * - ``ring_clk``
+     - 100 MHz (10 ns)
+     - east edge
+     - ``ring_node`` and its ``reset_sync``
+
+The two clocks are asynchronous. They meet only between ``ring_node`` and ``sensor_control``, which use a four-phase request and acknowledge handshake. The request and the acknowledge each pass through a ``synchronizer`` on the receiving side, and the address, write data and read data that they qualify are held stable until the handshake has moved on. Every path between the domains is bounded by a maximum delay of one ``core_clk`` period. This keeps the held data settled before the synchronized request or acknowledge can be seen.
+
+Each reset pin is synchronized in its own domain by ``reset_sync``, which asserts asynchronously and releases synchronously. It is built from the kit's DFFASRHQNx1, is kept out of the scan chains and is bypassed by ``test_mode``. Its output is used as a synchronous reset everywhere else, because the kit's scan flip-flops have no asynchronous reset. It also gates the ports directly, so a port takes nothing from the moment its reset pin falls until the release latency given in the interface has passed.
+
+A reset of one domain leaves the other running. A reset clears only the request or acknowledge flop of the crossing, never the held address or data. The core reset is captured in the ring domain by a flop that is set asynchronously and held until ``ring_node`` drops its request. An access open during a core reset therefore fails even when the whole reset lies between two ``ring_clk`` edges. After its own reset, ``sensor_control`` must see the request low before it accepts one, so a request left high from before the reset is never taken as a new one.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - ``ring_clk``
+     - ``scan_en``, ``test_mode``
+     - Other port budgets
+   * - ``func``
+     - 1.111 ns
+     - 10 ns
+     - 0, 0
+     - 50% of the period
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1, 1
+     - 40% of 10 ns
+
+Scan is full. After the floorplan, a database script of the project replaces every flip-flop outside the reset synchronizers with an SDFH scan cell, and after global placement the chains are stitched in placement order. There are 15 chains in the ``core_clk`` domain and one in the ``ring_clk`` domain, which gives about 600 flip-flops on each core chain. No chain mixes clocks, and none ends on the first stage of a synchronizer. In ``shift``, ``test_mode`` bypasses the reset synchronizers and the clock gates' SE pins follow ``scan_en``. Clock gates are inferred for the dispatch buffer, the payload macro clocks, the issue registers, the fill data and the ring registers.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1 whose long edges face rename (north) and the register file (south). The core is sized at a starting utilization of 48% of standard cells, macros and sensor from the first synthesis. The bands below run from north to south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Contents
+   * - dispatch
+     - ``disp_*`` pins, dispatch buffer, fusion, steering, dispatch compare with the resident destination tag registers that it reads, flags table
+   * - fill
+     - the fill bus from west to east on M4 and M6, with ``fill_stage`` at mid-width so that each half has half a period
+   * - banks
+     - the six banks side by side with bank 0 in the west, each above its own macros. The sensor is placed at the center of the band with its halo and an M1 to M4 routing blockage. The flags-result and load-completion registers sit just south of the sensor
+   * - macros
+     - 18 macros along the south edge, three under each bank, each facing a pin channel at least 3 um wide
+   * - issue
+     - the issue registers and ``iss_*`` pins of each bank under that bank, and the ``flag_*`` and ``ldc_*`` pins at mid-width, routed north through the channel between banks 2 and 3
+
+Grant columns run from west to east through all six banks, and those that pass the sensor cross it on M5 or above, because M1 to M4 are blocked over it and its halo. The W-stage wires from the dispatch band to the banks cross the fill band on the vertical layers M5 and M7, which the fill bus leaves free. ``fill_out_*`` leaves the east edge at the height at which ``fill_in_*`` enters the west edge. ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``scan_*`` and ``test_mode`` are on the east edge. The pin sides are listed in `Integration notes <integration.rst>`_.
+
+Signals route on M2 to M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - rails along the cell rows
+   * - M5, M6
+     - straps over the logic. Each macro also gets M5 straps over its M4 supply pins, and M6 is widened over the macro band
+   * - M7
+     - sparse straps over the logic, and a VDD and VSS pair over every macro column
+   * - M8, M9
+     - straps that carry power only. Via arrays of many cuts drop from the M8 and M9 straps straight over the sensor to its M5 supply pins
+
+The macro band draws over half the current of the block in a strip 17 um tall, which is why it gets the M7 pairs and the wider M6. The block is fed on its M9 straps, where the core's grid lands its vias. Sign-off places feed points on every M9 strap at 20 um along its length, with points over the macro band and one directly over the sensor.
+
+Sizes and margins
+-----------------
+
+The figures in this section are hand estimates made before synthesis. The first synthesis replaces the cell and flop counts, and the placed runs replace the timing, power and IR figures. You will find the measured values in ``runs/``.
+
+Cells and flip-flops
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (``ENTRIES`` = 8)
+     - Flip-flops
+     - Cells
+     - Basis
+   * - dependency matrix
+     - 4,608
+     - 14,000
+     - 48 rows x 48 columns x 2 sides
+   * - dispatch compare
+     - 
+     - 6,500
+     - 4 micro-ops x 3 sources x 48 tags, 576 comparators of 8 bits
+   * - entry state, destination tags, predicates
+     - 1,400
+     - 3,500
+     - about 29 bits for each of 48 entries
+   * - age matrices and selects
+     - 384
+     - 2,000
+     - 6 banks x 8 x 8
+   * - dispatch buffer
+     - 1,288
+     - 1,500
+     - 2 groups x 4 slots x 160 bits, and 8 valid bits
+   * - steering and payload write multiplexers
+     - 
+     - 3,500
+     - 
+   * - issue registers
+     - 870
+     - 900
+     - 6 ports x (138 + 6 + 1) bits
+   * - fill stage, flags table, ring, throttle
+     - 700
+     - 1,500
+     - 280 fill bits and 32 x 5 flags bits, the rest in the ring and throttle
+   * - buffers and inverters from synthesis
+     - 
+     - 7,000
+     - 
+   * - total
+     - 9,250
+     - 40,400
+     - about 50,000 cells with the flip-flops
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Arithmetic
+     - Area
+   * - scan flip-flops
+     - 9,250 x 0.36 um2 (SDFHx1 is 1.35 x 0.27 um)
+     - 3,330 um2
+   * - logic
+     - 40,400 x 0.1 um2
+     - 4,040 um2
+   * - payload macros
+     - 18 x 6.08 x 16.8 um
+     - 1,838 um2
+   * - sensor
+     - 10 x 8 um
+     - 80 um2
+   * - total
+     - 
+     - about 9,300 um2
+
+At 48% this needs a core of about 19,400 um2. At 1.6:1 the height is the square root of 19,400 / 1.6, about 110 um, and the width is about 176 um.
+
+The macros fit the south edge. Three macros with their 3 um pin channels take 3 x (6.08 + 3) = 27.2 um under a bank that is 176 / 6 = 29.3 um wide, and all 18 take 163 um of the 176 um edge. The grant column runs from the middle of bank 0 to the middle of bank 5, about 5 x 29.3 = 147 um.
+
+Timing
+~~~~~~
+
+The period of 1,111 ps loses 33 ps to setup uncertainty, about 50 ps to the 5% OCV derate on a path of about 1,000 ps, and about 25 ps that is allowed for clock skew. This leaves about 1,000 ps for logic and wire on a path between two registers. Hold is checked at SS and at FF (0.77 V, 0 C) with 8 ps of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate
+     - Left of about 1,000 ps
+   * - wakeup-select loop (grant register, about 145 um of column wire, column clear, a 48-bit reduction for each side, live side and ready, age select, encode, read address setup of 55 ps derated)
+     - 760 ps
+     - 240 ps
+   * - W stage, with the payloads and vectors travelling ahead of the steering select
+     - 750 ps
+     - 250 ps
+   * - R stage, payload read of 240 ps derated and the wire to the issue register below the macros
+     - 240 ps for the read
+     - 760 ps for the wire and setup
+
+A load completion, decoded and registered beside the banks, enters the same loop as a grant. With a decode of the grant index the loop would take about 850 ps, and completions registered at the south edge would add about 150 ps more. The droop warning starts 150 ps after the clock and has at most half the block's width to travel to a bank's grant gate, which is a shorter path than the loop.
+
+The port budgets leave the rest of the period to the path inside the block. Uncertainty and OCV come off this figure as they do for a path between registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (``func``)
+     - Left in the block
+     - Path inside
+   * - ``disp_valid``, ``disp_uop``
+     - 500 ps input
+     - 1,111 - 500 = 611 ps
+     - pin to the dispatch buffer
+   * - ``flag_*``, ``ldc_*``
+     - 555 ps input
+     - 1,111 - 555 = 556 ps
+     - pin at mid-width, north through the channel between banks 2 and 3, completion decode, register south of the sensor
+   * - ``iss_*``
+     - 445 ps output
+     - 1,111 - 445 = 666 ps
+     - issue register to the pin below it
+   * - ``fill_in_*``
+     - 50% input
+     - 555 ps
+     - west pin to ``fill_stage`` at mid-width, about 88 um
+   * - ``fill_out_*``
+     - 50% output
+     - 555 ps
+     - ``fill_stage`` to the east pin, about 88 um
+   * - ``disp_ready`` and the other ports
+     - 50% input or output
+     - 555 ps
+     - 
+   * - ``ring_in_*``, ``ring_out_*``
+     - 4 ns input or output on ``ring_clk``
+     - 10 - 4 = 6 ns
+     - east pins to and from ``ring_node``
+   * - every port in ``shift``
+     - 40% of 10 ns
+     - 6 ns
+     - 
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF. Budgets count from the mean clock arrival at the registers.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Plan
+   * - dispatch to issue, for a micro-op ready on arrival
+     - at most 5 cycles
+     - 4 cycles (D, W, S, R to I)
+   * - throttle, from the warning's cycle to the first cycle with at most two ``iss_valid`` bits
+     - at most 3 cycles
+     - 2 cycles
+   * - sustained dispatch
+     - at least 4.0 per cycle
+     - 4 per cycle
+   * - peak issue
+     - at least 6 per cycle
+     - 6 per cycle
+
+The bench prints these as ``FIGURE dispatch_to_issue_cycles``, ``FIGURE throttle_cycles``, ``FIGURE dispatch_per_cycle`` and ``FIGURE issue_peak``.
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power at the typical corner
+   * - payload macros, 18 x 2 mW
+     - 36 mW
+   * - sensor
+     - 0.4 mW
+   * - logic and clock
+     - about 30 mW
+   * - total
+     - about 66 mW, about 95 mA at 0.7 V
+
+Across the 96 cores the issue schedulers draw about 6.4 W. The macro and sensor figures are fixed values that sign-off adds to each instance.
+
+IR drop
+~~~~~~~
+
+Static IR drop is taken at the typical corner (0.7 V) from the block's M9 feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Limit
+   * - VDD and VSS, each rail, anywhere in the block
+     - 3%, 21 mV
+   * - the sensor's supply pins, VDD drop plus VSS rise
+     - 1%, 7 mV
+
+The macro band carries 36 mW, about 51 mA, in a strip 17 um tall. Its M6 straps drop 0.9% when the M7 straps that feed them are 20 um apart, 2.1% at 30 um and 3.7% at 40 um, so the drop grows with the square of the M7 pitch. The VDD and VSS pair over every macro column puts M7 straps of each rail no more than 20 um apart over the band, so the M6 share of the drop stays near or below 0.9%.
+
+The sensor draws 0.4 mW, about 0.57 mA. A stack of single cuts from M8 down to M5 would drop about 20 mV at that current alone, which is three times the sensor's limit. This is why its supplies come from via arrays of many cuts straight above it, with a feed point over it.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+LVT is the main flavour and is not restricted. SLVT is used only where timing needs it, on at most 28% of the cells (about 14,000 of 50,000), because its leakage is paid in all 96 cores.
+
+References
+----------
+
+.. [A76] WikiChip, "Cortex-A76 - Microarchitectures - ARM", section Pipeline, subsections Front-end and Back-end (Execution Units, Memory subsystem).
