@@ -29,11 +29,24 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "tb_issue_scheduler",
-    "files": [],
+    "files": ["tb/droop_sensor_pkg.sv", "tb/bench_pkg.sv", "tb/tb_issue_scheduler.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/workload.txt", "tests/cases/directed.txt", "tests/cases/random.txt", "tests/cases/random2.txt"],
     "seconds": 40,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random2 +seed=2",
+      "+test=flags_timing",
+      "+test=droop",
+      "+test=ring +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=ring_reset +seed=5",
+      "+test=predicates +seed=6"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/scheduler_model.py",
