@@ -234,7 +234,7 @@ A single micro-op needs 76 bits of opcode and immediate plus 62 bits of tags and
 Dispatch
 --------
 
-Rename offers a group when any ``disp_valid`` bit is high. Slots are in program order, slot 0 oldest, and a slot whose valid bit is low is ignored. The block takes the group at edge t when ``disp_ready`` is high in cycle t. ``disp_ready`` comes from a register and is high while the two-group dispatch buffer can take a whole group, so a group offered with ``disp_ready`` low is simply held by rename. Rename may change or withdraw a group that has not been taken.
+Rename offers a group when any ``disp_valid`` bit is high. Slots are in program order, slot 0 oldest, and a slot whose valid bit is low is ignored. The block takes the group at edge t when ``disp_ready`` is high in cycle t. ``disp_ready`` comes from a register and is high in a cycle exactly when fewer than two groups are held at its start, so a group offered with ``disp_ready`` low is simply held by rename. Rename may change or withdraw a group that has not been taken.
 
 A group taken in cycle t (stage D) is the buffer's head group in cycle t+1 at the earliest (stage W). In W the block works on the micro-ops of the head group that are still waiting. It fuses selects, places micro-ops on banks, compares their sources and looks up their predicates, and writes the new entries at the end of the cycle. Micro-ops of the next group wait until the head group has left completely.
 
@@ -379,7 +379,7 @@ A core reset is seen in the ring domain at once. An access that is open when it 
      - 0
      - ``[15:0]`` droop warnings counted, wrapping
 
-A write to a read-only register is ignored and succeeds. Any other address in the node's range fails. An access to CONTROL, TRIM, TEMP or WARN_COUNT fails while the core domain is in reset, or when a core reset happened while it was open, and then has no effect.
+Register bits that the table does not name read 0. A write to a read-only register is ignored and succeeds. Any other address in the node's range fails. An access to CONTROL, TRIM, TEMP or WARN_COUNT fails while the core domain is in reset, or when a core reset happened while it was open, and then has no effect.
 
 Resets
 ------
@@ -412,7 +412,7 @@ With ``test_mode`` high the synchronizers are bypassed, and each domain is in re
 Test
 ----
 
-In scan shift both clocks run at 10 ns with ``scan_en`` and ``test_mode`` high. Chains 0 to 14 hold the ``core_clk`` flip-flops and chain 15 the ``ring_clk`` flip-flops, each from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flip-flop has an inverting output, so a chain inverts the data at each inverting stage. The flow writes each chain's order and polarity.
+In scan shift both clocks run at 10 ns with ``scan_en`` and ``test_mode`` high. Chains 0 to 14 hold the ``core_clk`` flip-flops and chain 15 the ``ring_clk`` flip-flops, each from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flip-flop has an inverting output, so a chain inverts the data at each inverting stage. The flow writes each chain's order and polarity. Outside scan shift, ``scan_out`` shows the last flip-flop of each chain and carries no meaning.
 
 Where requests meet
 -------------------

@@ -13,8 +13,7 @@ module tb_issue_scheduler;
   localparam int HOLD_CYCLES = 8;
   localparam int MIX_OFF = 0;
   localparam int MIX_GENERAL = 1;
-  localparam int MIX_BURST = 2;
-  localparam int MIX_PREDICATE = 3;
+  localparam int MIX_PREDICATE = 2;
 
   // Design ports
   logic                            core_clk;
@@ -67,7 +66,7 @@ module tb_issue_scheduler;
   bit    trace = 1'b0;
   int    cycle_limit = 20000;
 
-  // Bench random numbers, independent of the simulator seed
+  // Draw random numbers here, not with $urandom, which gate runs reseed
   logic [31:0] random_state = 32'h2545_f491;
 
   function automatic logic [31:0] next_random();
@@ -229,7 +228,7 @@ module tb_issue_scheduler;
   logic [5:0]               last_entry [BANKS];
   bit                       port_armed [BANKS] = '{BANKS{1'b0}};
 
-  // Sensor inputs settle after a reset or a write
+  // Cycles before the sensor inputs are checked again
   int sensor_settle = 0;
 
   // Ring clock, reset pin and registers
@@ -695,7 +694,7 @@ module tb_issue_scheduler;
     return records[r].bank * ENTRIES + records[r].slot;
   endfunction
 
-  // Scoreboard check of one issued micro-op
+  // Check one issued micro-op against its entry record
   function automatic int match_record(input logic [6:0] rob);
     while (oldest_open < record_count &&
            (records[oldest_open].issue_cycle != NONE || records[oldest_open].discarded)) begin
@@ -754,7 +753,7 @@ module tb_issue_scheduler;
     end
   endfunction
 
-  // Grants of cycle at, seen at the issue ports two cycles later
+  // Compare the grants of a cycle with the issue ports two cycles later
   function automatic void model_grants(input int at);
     int candidate [BANKS];
     bit expected;
@@ -853,7 +852,7 @@ module tb_issue_scheduler;
         end
       end
 
-      // Send the completion or flags result later
+      // Schedule the completion or flags result
       if (records[r].latency > 0) begin
         int latency;
         latency = random_latency ? 1 + pick(15) : records[r].latency;
@@ -866,14 +865,14 @@ module tb_issue_scheduler;
       end
     end
 
-    // Never two results on port 3 in one cycle
+    // Check that results never meet on port 3
     port3_kind[cycle & 3] = iss_valid[3] ? grant_kind[3][at & 3] : NONE;
     if (iss_valid[3] && port3_kind[cycle & 3] != KIND_MUL && port3_kind[(cycle - 2) & 3] == KIND_MUL) begin
       report_error("a single-cycle result meets a multiply result on port 3");
     end
   endfunction
 
-  // W stage: steering of the head group
+  // Steer the head group in the W stage
   function automatic void model_dispatch(input int at);
     int g;
     int waiting [$];
@@ -897,7 +896,7 @@ module tb_issue_scheduler;
       return;
     end
 
-    // Free slots at the start of the cycle
+    // Find free slots at the start of the cycle
     for (int b = 0; b < BANKS; b++) begin
       bank_free[b] = 1'b0;
       free_slot[b] = NONE;
@@ -910,7 +909,7 @@ module tb_issue_scheduler;
       end
     end
 
-    // Waiting micro-ops in program order
+    // Collect waiting micro-ops in program order
     for (int k = 0; k < groups[g].count; k++) begin
       r = groups[g].first + k;
       if (records[r].write_cycle == NONE) begin
@@ -919,7 +918,7 @@ module tb_issue_scheduler;
       end
     end
 
-    // Branch and multiply first
+    // Place branch and multiply first
     branch = NONE;
     multiply = NONE;
     for (int k = 0; k < waiting.size(); k++) begin
@@ -939,7 +938,7 @@ module tb_issue_scheduler;
       bank_taken[3] = 1'b1;
     end
 
-    // ALU micro-ops on the ALU banks left, address micro-ops on banks 4 and 5
+    // Place ALU and address micro-ops in order
     for (int b = 0; b < 4; b++) begin
       if (bank_free[b] && !bank_taken[b]) begin
         alu_banks.push_back(b);
@@ -991,7 +990,7 @@ module tb_issue_scheduler;
     end
   endfunction
 
-  // Completions that must have no effect
+  // Entry indices that an extra completion may target
   function automatic bit junk_target_safe(input int entry, input int at);
     int bank;
     int slot;
@@ -1013,7 +1012,7 @@ module tb_issue_scheduler;
       return 1'b0;
     end
 
-    // A load that can't be granted before the completion acts
+    // Accept a load that can't be granted before the completion acts
     for (int k = 0; k < 3; k++) begin
       d = records[r].dep[k];
       if (d == NONE) begin
@@ -1049,7 +1048,7 @@ module tb_issue_scheduler;
     disp_valid = '0;
     disp_uop = random_slots();
 
-    // Rename group
+    // Offer a rename group
     if (!open) begin
       if (junk_in_reset && chance(70)) begin
         disp_valid = 4'(1 + pick(15));
@@ -1082,7 +1081,7 @@ module tb_issue_scheduler;
       end
     end
 
-    // Load completions and flags results that are due
+    // Send due completions and flags results
     ldc_valid = '0;
     ldc_entry = 12'(next_random());
     flag_valid = '0;
@@ -1148,7 +1147,7 @@ module tb_issue_scheduler;
       event_flags = keep_flags;
       event_port = keep_port;
 
-      // Extra completions and flags results that must change nothing
+      // Add results that must change nothing
       for (int p = 0; p < FLAG_PORTS; p++) begin
         if (cycle == duplicate_cycle && duplicate_ports[p] && used_flags[p] == NONE) begin
           flag_valid[p] = 1'b1;
@@ -1182,7 +1181,7 @@ module tb_issue_scheduler;
       end
     end
 
-    // Fill bus beat
+    // Drive a fill beat
     fill_in_ctrl = 24'(next_random());
     fill_in_data = {random64(), random64(), random64(), random64()};
     if (chance(40)) begin
@@ -1191,10 +1190,10 @@ module tb_issue_scheduler;
     fill_sent_data = fill_in_data;
     fill_sent_ctrl = fill_in_ctrl;
 
-    // Sensor warning for the next cycle
+    // Request the warning for the next cycle
     droop_request = (cycle + 1 >= droop_from) && (cycle + 1 <= droop_until);
 
-    // Functional mode
+    // Hold functional mode
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = 16'(next_random());
@@ -1212,15 +1211,13 @@ module tb_issue_scheduler;
       return;
     end
 
-    // Values every cycle
-    if ($isunknown({disp_ready, iss_valid, fill_out_ctrl[0], ring_out_valid, scan_out})) begin
+    // Check values every cycle
+    if ($isunknown({disp_ready, iss_valid, fill_out_ctrl[0], ring_out_valid})) begin
       report_error("unknown value on a control output");
     end
-    if (scan_out != '0) begin
-      report_error($sformatf("scan_out %h in functional mode", scan_out));
-    end
 
-    // Issue ports hold while idle; a core reset may leave a micro-op granted before it, so the check restarts
+    // Check that idle issue ports hold. A core reset may leave a micro-op granted before it in the issue
+    // register, so the check starts again after each reset.
     for (int b = 0; b < BANKS; b++) begin
       payload = iss_payload[PAYLOAD_WIDTH*b +: PAYLOAD_WIDTH];
       if (!accepting) begin
@@ -1236,7 +1233,7 @@ module tb_issue_scheduler;
       end
     end
 
-    // Fill bus, one cycle later
+    // Check the fill bus one cycle later
     if (fill_out_ctrl != (core_accepting && accepting ? fill_sent_ctrl_prev : 24'h0)) begin
       report_error($sformatf("fill_out_ctrl %h, expected %h", fill_out_ctrl,
                              core_accepting && accepting ? fill_sent_ctrl_prev : 24'h0));
@@ -1251,7 +1248,7 @@ module tb_issue_scheduler;
       fill_pending = 1'b0;
     end
 
-    // Nothing leaves or is taken in reset
+    // Check that nothing moves in reset
     if (!accepting) begin
       if (disp_ready || iss_valid != '0) begin
         report_error($sformatf("disp_ready %b iss_valid %b in core reset", disp_ready, iss_valid));
@@ -1264,7 +1261,7 @@ module tb_issue_scheduler;
       report_progress("core out of reset");
     end
 
-    // Issue ports show the grants of two cycles ago
+    // Check the grants of two cycles ago
     if (cycle - 2 >= epoch_start) begin
       model_grants(cycle - 2);
     end else if (iss_valid != '0) begin
@@ -1279,7 +1276,7 @@ module tb_issue_scheduler;
     end
     popcount_history[cycle & 63] = count;
 
-    // W stage, then the handshake
+    // Model the W stage, then the handshake
     model_dispatch(cycle);
     if (disp_ready != predicted_ready) begin
       report_error($sformatf("disp_ready %b, expected %b (%0d groups held)", disp_ready, predicted_ready,
@@ -1508,7 +1505,7 @@ module tb_issue_scheduler;
     end
   endfunction
 
-  // Expected response of this node
+  // Predict the response of this node
   function automatic void expect_response();
     flight_core_side = core_register(flight_addr);
     flight_core_hit = 1'b0;
@@ -1537,7 +1534,7 @@ module tb_issue_scheduler;
       return;
     end
 
-    // Nothing leaves in reset
+    // Check that nothing leaves in reset
     if (!accepting) begin
       if (ring_out_valid) begin
         report_error("ring_out_valid high in ring reset");
@@ -1551,7 +1548,7 @@ module tb_issue_scheduler;
       return;
     end
 
-    // Packet leaving this node
+    // Check a packet leaving this node
     if (ring_out_valid) begin
       ring_packets++;
       if (!ring_outstanding) begin
@@ -1562,14 +1559,14 @@ module tb_issue_scheduler;
         ring_result_data = ring_out_data;
         if (ring_cycle != ring_sent_cycle + 1 || ring_out_write != flight_write || ring_out_ack != flight_ack ||
             ring_out_addr != flight_addr || ring_out_data != flight_data) begin
-          report_error($sformatf("forwarded packet: ack %b write %b addr %h data %h after %0d cycles, sent ack %b write %b addr %h data %h",
+          report_error($sformatf("forwarded ack %b write %b addr %h data %h after %0d cycles, sent %b %b %h %h",
                                  ring_out_ack, ring_out_write, ring_out_addr, ring_out_data,
                                  ring_cycle - ring_sent_cycle, flight_ack, flight_write, flight_addr, flight_data));
         end
         ring_outstanding = 1'b0;
         ring_done = 1'b1;
       end else begin
-        // Failure after a core reset, or success with the data, where the crossing leaves both open
+        // Accept failure or correct data where the crossing allows both
         response_ok = ring_out_ack && ring_out_addr == flight_addr;
         if (flight_write && ring_out_data != 32'h0) begin
           response_ok = 1'b0;
@@ -1619,7 +1616,7 @@ module tb_issue_scheduler;
       end
     end
 
-    // Packet sent in this cycle
+    // Track the packet sent in this cycle
     if (ring_driving) begin
       ring_outstanding = 1'b1;
       ring_sent_cycle = ring_cycle;
@@ -1636,7 +1633,7 @@ module tb_issue_scheduler;
     ring_driving = 1'b0;
   endfunction
 
-  // One ring packet and its return
+  // Send one ring packet and wait for its return
   task automatic ring_packet(input logic write, input logic ack, input logic [11:0] addr, input logic [31:0] data);
     while (ring_send || ring_outstanding) begin
       @(posedge ring_clk);
@@ -1666,7 +1663,7 @@ module tb_issue_scheduler;
     ring_packet(1'b1, 1'b0, addr, data);
   endtask
 
-  // Packets for other nodes and responses from elsewhere
+  // Send packets for other nodes and responses from elsewhere
   task automatic ring_foreign(input int count);
     logic [11:0] addr;
     for (int i = 0; i < count; i++) begin
@@ -1725,19 +1722,20 @@ module tb_issue_scheduler;
     return NONE;
   endfunction
 
-  // A recent producer, or a load whose completion is still to come
+  // Pick a recent producer or a pending load
   function automatic int recent_producer(input bit pending_load);
     int p;
     for (int attempt = 0; attempt < 6 && recent.size() > 0; attempt++) begin
       p = recent[recent.size() - 1 - pick(recent.size() < 12 ? recent.size() : 12)];
-      if (!records[p].discarded && (!pending_load || (records[p].kind == KIND_LOAD && records[p].done_cycle == NONE))) begin
+      if (!records[p].discarded &&
+          (!pending_load || (records[p].kind == KIND_LOAD && records[p].done_cycle == NONE))) begin
         return p;
       end
     end
     return NONE;
   endfunction
 
-  // A tag with no producer in flight, often one that a resident entry carries in an unused field
+  // Pick a tag with no producer in flight. It is often one that a resident entry carries in an unused field.
   function automatic bit idle_tag(output logic [7:0] tag, input logic [7:0] avoid);
     for (int attempt = 0; attempt < 8; attempt++) begin
       tag = (idle_tags.size() > 0 && chance(60)) ? idle_tags[pick(idle_tags.size())] : 8'(next_random());
@@ -1748,7 +1746,7 @@ module tb_issue_scheduler;
     return 1'b0;
   endfunction
 
-  // Source that waits on a recent producer, waits on a finished one, or is ready
+  // Choose a used source
   function automatic void choose_source(output logic [7:0] tag, output logic valid, output logic ready,
                                         output int producer, input int wait_percent, input logic [7:0] avoid,
                                         input bit pending_load);
@@ -1781,7 +1779,7 @@ module tb_issue_scheduler;
     end
   endfunction
 
-  // Unused source whose tag may match a producer in flight
+  // Fill an unused source
   function automatic void unused_source(output logic [7:0] tag, output logic valid, output logic ready,
                                         input logic [7:0] avoid);
     int p;
@@ -1796,12 +1794,13 @@ module tb_issue_scheduler;
 
   // Build one micro-op of a class and its expected entry
   function automatic int generate_uop(input int port_class, input bit select, input logic [7:0] avoid,
-                                      output logic [SLOT_WIDTH-1:0] slot, input int blocker);
+                                      output logic [SLOT_WIDTH-1:0] slot);
     uop_t u;
     int producer [3];
     int deps [3];
     int sources;
     int slow_side;
+    bit deep;
     int predicate_percent;
     int fdep;
     int latency;
@@ -1825,14 +1824,15 @@ module tb_issue_scheduler;
     nzcv = 4'h0;
     latency = 0;
 
-    // Sources; one side of a select often waits on a slow load
+    // Choose sources. One side of a select often waits on a slow load.
     case (port_class)
       CLASS_ALU: sources = select ? 2 : pick(4);
       CLASS_BRANCH: sources = pick(3);
       CLASS_MUL: sources = 1 + pick(2);
       default: sources = 1 + pick(3);
     endcase
-    slow_side = (select && chance(60)) ? pick(2) : NONE;
+    deep = traffic_mix == MIX_PREDICATE;
+    slow_side = ((select || deep) && chance(60)) ? pick(2) : NONE;
     unused_source(u.src1, u.src1_valid, u.src1_ready, avoid);
     unused_source(u.src2, u.src2_valid, u.src2_ready, avoid);
     unused_source(u.src3, u.src3_valid, u.src3_ready, avoid);
@@ -1847,14 +1847,8 @@ module tb_issue_scheduler;
     if (sources >= 3) begin
       choose_source(u.src3, u.src3_valid, u.src3_ready, producer[2], 30, avoid, 1'b0);
     end
-    if (blocker != NONE) begin
-      u.src1 = records[blocker].payload[97:90];
-      u.src1_valid = 1'b1;
-      u.src1_ready = 1'b0;
-      producer[0] = blocker;
-    end
 
-    // Destination; an unused one carries a tag that later micro-ops may wait on
+    // Choose the destination. An unused one carries a tag that later micro-ops may wait on.
     if (port_class == CLASS_MUL || (port_class == CLASS_ALU && (select || chance(85))) ||
         (port_class == CLASS_ADDRESS && chance(60))) begin
       u.dst_valid = 1'b1;
@@ -1868,24 +1862,24 @@ module tb_issue_scheduler;
       u.dst = 8'(next_random());
     end
     if (u.port_class == 2'(CLASS_ADDRESS) && u.dst_valid) begin
-      latency = 1 + pick(15);
+      latency = deep ? 8 + pick(8) : 1 + pick(15);
     end
 
-    // Flags written by ALU micro-ops
-    if (port_class == CLASS_ALU && !select && blocker == NONE && chance(traffic_mix == MIX_PREDICATE ? 45 : 20)) begin
+    // Write flags from some ALU micro-ops
+    if (port_class == CLASS_ALU && !select && chance(deep ? 45 : 20)) begin
       f = allocate_flags_tag();
       if (f != NONE) begin
         u.flags_write = 1'b1;
         u.flags_dest = 5'(f);
         nzcv = 4'(next_random());
-        latency = 1 + pick(15);
+        latency = deep ? 6 + pick(10) : 1 + pick(15);
       end
     end
 
-    // Flags read by selects, branches and a few others
-    predicate_percent = (traffic_mix == MIX_PREDICATE) ? 20 : 5;
+    // Read flags in selects, branches and a few others
+    predicate_percent = deep ? 20 : 5;
     if (select || (port_class == CLASS_BRANCH && chance(80)) ||
-        (blocker == NONE && chance(port_class == CLASS_ADDRESS ? predicate_percent * 3 : predicate_percent))) begin
+        chance(port_class == CLASS_ADDRESS ? predicate_percent * 3 : predicate_percent)) begin
       u.flags_read = 1'b1;
       u.flags_source = 5'(pick(flags_tags()));
     end
@@ -1899,7 +1893,7 @@ module tb_issue_scheduler;
       live_a = condition_true(u.cond, flags_value[u.flags_source]);
     end
 
-    // Dependencies of the live side
+    // List the dependencies of the live side
     deps = '{NONE, NONE, NONE};
     if (select) begin
       deps[0] = live_a ? producer[0] : producer[1];
@@ -1908,7 +1902,7 @@ module tb_issue_scheduler;
     end
     r = record_from_uop(u, nzcv, latency, deps[0], deps[1], deps[2], fdep);
 
-    // Producer tables
+    // Update the producer tables
     if (u.dst_valid) begin
       tag_producer[u.dst] = r;
       recent.push_back(r);
@@ -1924,7 +1918,7 @@ module tb_issue_scheduler;
     return r;
   endfunction
 
-  // Flags tags in use; a small set makes readers meet writers in flight
+  // Use few flags tags in the predicate mix, so that readers meet writers in flight
   function automatic int flags_tags();
     return (traffic_mix == MIX_PREDICATE) ? 8 : 32;
   endfunction
@@ -1962,7 +1956,7 @@ module tb_issue_scheduler;
     return CLASS_ADDRESS;
   endfunction
 
-  // Next rename group of the generated traffic
+  // Generate the next rename group
   function automatic void generate_traffic();
     logic [GROUP-1:0] mask;
     logic [GROUP*SLOT_WIDTH-1:0] uop;
@@ -1988,19 +1982,15 @@ module tb_issue_scheduler;
       if (!mask[i]) begin
         continue;
       end
-      if (traffic_mix == MIX_BURST) begin
-        select = 1'b0;
-        port_class = (i < 2) ? CLASS_ALU : CLASS_ADDRESS;
-      end else begin
-        port_class = random_class(select);
-      end
-      r = generate_uop(port_class, select, avoid, slot, traffic_mix == MIX_BURST ? burst_blocker : NONE);
+      port_class = random_class(select);
+      r = generate_uop(port_class, select, avoid, slot);
       uop[SLOT_WIDTH*i +: SLOT_WIDTH] = slot;
       avoid = records[r].payload[97:90];
     end
     void'(new_group(mask, uop, first, record_count - first, 0));
   endfunction
 
+  // Groups built by a test
   function automatic void build_start();
     build_uop = random_slots();
     build_mask = '0;
@@ -2101,7 +2091,7 @@ module tb_issue_scheduler;
     end
   endtask
 
-  // Droop warning from first_cycle to last_cycle, seen by the model when the sensor is enabled
+  // Plan a droop warning from first_cycle to last_cycle
   function automatic void plan_warning(input int first_cycle, input int last_cycle);
     droop_from = first_cycle;
     droop_until = last_cycle;
@@ -2114,7 +2104,10 @@ module tb_issue_scheduler;
 
   // Test programs
   task automatic test_cases(input string name);
-    read_cases({"tests/cases/", name, ".txt"});
+    string path;
+    path = {"tests/cases/", name, ".txt"};
+    void'($value$plusargs("cases=%s", path));
+    read_cases(path);
     if (error_count != 0) begin
       finish_run();
     end
@@ -2133,7 +2126,7 @@ module tb_issue_scheduler;
     int widths [7];
     int measured [BANKS];
 
-    // Groups by shape: classes in slot order
+    // Group shapes as classes in slot order
     shapes[0] = '{CLASS_ALU, 0, 0, 0};
     widths[0] = 1;
     shapes[1] = '{CLASS_ALU, CLASS_ALU, CLASS_ALU, CLASS_ALU};
@@ -2174,13 +2167,19 @@ module tb_issue_scheduler;
     $display("FIGURE dispatch_to_issue_cycles %0d", measured_latency);
   endtask
 
-  // Condition that differs between the old flags and the new ones
-  function automatic void choose_condition(input logic [3:0] old_value, output logic [3:0] cond,
-                                           output logic [3:0] new_value);
-    cond = 4'(pick(14));
+  // Choose a condition that the new flags decide one way and the old ones the other
+  function automatic void choose_condition(input logic [3:0] old_value, input bit outcome, input bit odd,
+                                           output logic [3:0] cond, output logic [3:0] new_value);
+    cond = {3'(pick(7)), odd};
+    for (int attempt = 0; attempt < 16 && condition_true(cond, old_value) == outcome; attempt++) begin
+      cond = {3'(pick(7)), odd};
+    end
+    if (condition_true(cond, old_value) == outcome) begin
+      cond[0] = !cond[0];
+    end
     do begin
       new_value = 4'(next_random());
-    end while (condition_true(cond, new_value) == condition_true(cond, old_value));
+    end while (condition_true(cond, new_value) != outcome);
   endfunction
 
   // Flags reader placed at each distance from its writer's result
@@ -2204,74 +2203,76 @@ module tb_issue_scheduler;
     tag = 5;
     for (int port = 0; port < FLAG_PORTS; port++) begin
       for (int offset = -1; offset <= 2; offset++) begin
-        wait_idle();
-        old_value = flags_value[tag];
-        choose_condition(old_value, cond, new_value);
-        leading = offset + 1;
-        with_branch = port % 2 == 1 && leading < 3;
+        for (int variant = 0; variant < 2; variant++) begin
+          wait_idle();
+          old_value = flags_value[tag];
+          choose_condition(old_value, variant == 1, variant == 0, cond, new_value);
+          leading = (port + offset + 1 + variant) % 4;
+          with_branch = port % 2 == 1 && leading < 3;
 
-        // Writer and a slow load in one group
-        build_start();
-        u = plain_uop(CLASS_ALU);
-        u.dst_valid = 1'b0;
-        u.flags_write = 1'b1;
-        u.flags_dest = 5'(tag);
-        writer = build_add(0, u, new_value, NONE, NONE, NONE, NONE);
-        u = plain_uop(CLASS_ADDRESS);
-        u.dst_valid = 1'b1;
-        u.dst = allocate_tag();
-        load_tag = u.dst;
-        load = build_add(1, u, 4'h0, 15, NONE, NONE, NONE);
-        void'(build_finish(0));
-        wait_issued(writer);
-
-        // Reader group handshake at h, flags result at c, so the reader is in W at c + offset
-        h = cycle + 4;
-        c = h + 1 - offset;
-        schedule_event(c, writer, 1'b1, port);
-        build_start();
-        for (int i = 0; i < leading; i++) begin
-          // A third source keeps these from fusing with the reader
+          // Send a writer and a slow load in one group
+          build_start();
           u = plain_uop(CLASS_ALU);
-          u.src3_valid = 1'b1;
-          u.src3_ready = 1'b1;
-          void'(build_add(i, u, 4'h0, 0, NONE, NONE, NONE));
-        end
-        u = plain_uop(CLASS_ALU);
-        u.select = 1'b1;
-        u.flags_read = 1'b1;
-        u.flags_source = 5'(tag);
-        u.cond = cond;
-        u.src1_valid = 1'b1;
-        u.src1_ready = 1'b1;
-        u.src2 = load_tag;
-        u.src2_valid = 1'b1;
-        u.src2_ready = 1'b0;
-        reader = build_add(leading, u, 4'h0, 0, condition_true(cond, new_value) ? NONE : load, NONE, writer);
-        if (with_branch) begin
-          u = plain_uop(CLASS_BRANCH);
+          u.dst_valid = 1'b0;
+          u.flags_write = 1'b1;
+          u.flags_dest = 5'(tag);
+          writer = build_add(0, u, new_value, NONE, NONE, NONE, NONE);
+          u = plain_uop(CLASS_ADDRESS);
+          u.dst_valid = 1'b1;
+          u.dst = allocate_tag();
+          load_tag = u.dst;
+          load = build_add(1, u, 4'h0, 15, NONE, NONE, NONE);
+          void'(build_finish(0));
+          wait_issued(writer);
+
+          // Take the reader group at h and return the result at c, so the reader is in W at c + offset
+          h = cycle + 4;
+          c = h + 1 - offset;
+          schedule_event(c, writer, 1'b1, port);
+          build_start();
+          for (int i = 0; i < leading; i++) begin
+            // A third source keeps these from fusing with the reader
+            u = plain_uop(CLASS_ALU);
+            u.src3_valid = 1'b1;
+            u.src3_ready = 1'b1;
+            void'(build_add(i, u, 4'h0, 0, NONE, NONE, NONE));
+          end
+          u = plain_uop(CLASS_ALU);
+          u.select = 1'b1;
           u.flags_read = 1'b1;
           u.flags_source = 5'(tag);
-          u.cond = 4'(next_random());
-          void'(build_add(leading + 1, u, 4'h0, 0, NONE, NONE, writer));
-        end
-        void'(build_finish(h));
+          u.cond = cond;
+          u.src1_valid = 1'b1;
+          u.src1_ready = 1'b1;
+          u.src2 = load_tag;
+          u.src2_valid = 1'b1;
+          u.src2_ready = 1'b0;
+          reader = build_add(leading, u, 4'h0, 0, condition_true(cond, new_value) ? NONE : load, NONE, writer);
+          if (with_branch) begin
+            u = plain_uop(CLASS_BRANCH);
+            u.flags_read = 1'b1;
+            u.flags_source = 5'(tag);
+            u.cond = 4'(next_random());
+            void'(build_add(leading + 1, u, 4'h0, 0, NONE, NONE, writer));
+          end
+          void'(build_finish(h));
 
-        // Stale results for the tag on every higher port in the same cycle
-        duplicate_cycle = c;
-        duplicate_ports = 4'b1110 << port;
-        duplicate_value = {5'(tag), old_value};
-        wait_idle();
-        if (records[reader].write_cycle - c != offset) begin
-          report_error($sformatf("bench placed the reader %0d cycles from the result, wanted %0d",
-                                 records[reader].write_cycle - c, offset));
+          // Send stale results for the tag on every higher port
+          duplicate_cycle = c;
+          duplicate_ports = 4'b1110 << port;
+          duplicate_value = {5'(tag), old_value};
+          wait_idle();
+          if (records[reader].write_cycle - c != offset) begin
+            report_error($sformatf("bench placed the reader %0d cycles from the result, wanted %0d",
+                                   records[reader].write_cycle - c, offset));
+          end
+          report_progress($sformatf("port %0d, reader in W at result %0d on bank %0d: issued %0d cycles after it",
+                                    port, offset, records[reader].bank, records[reader].issue_cycle - c));
         end
-        report_progress($sformatf("port %0d, reader in W at result %0d on bank %0d: issued %0d cycles after the result",
-                                  port, offset, records[reader].bank, records[reader].issue_cycle - c));
       end
     end
 
-    // Writer and reader in one group, each slot order
+    // Put a writer and a reader in one group in each slot order
     for (int first = 0; first < GROUP; first++) begin
       for (int second = 0; second < GROUP; second++) begin
         if (first == second) begin
@@ -2286,9 +2287,9 @@ module tb_issue_scheduler;
         load = build_add(0, u, 4'h0, 12, NONE, NONE, NONE);
         void'(build_finish(0));
         old_value = flags_value[tag];
-        choose_condition(old_value, cond, new_value);
+        choose_condition(old_value, pick(2) == 0, pick(2) == 0, cond, new_value);
 
-        // A junk writer of the tag sits in every empty slot
+        // Fill every empty slot with a writer of the tag
         build_start();
         for (int i = 0; i < GROUP; i++) begin
           uop_t junk;
@@ -2327,6 +2328,44 @@ module tb_issue_scheduler;
                                   groups[records[reader].group].taken_cycle));
       end
     end
+
+    // Resolve predicates of address micro-ops in each slot of banks 4 and 5 on each port
+    for (int depth = 0; depth < ENTRIES - 1; depth++) begin
+      for (int port = 0; port < FLAG_PORTS; port++) begin
+        wait_idle();
+        build_start();
+        u = plain_uop(CLASS_ADDRESS);
+        u.dst_valid = 1'b1;
+        u.dst = allocate_tag();
+        burst_blocker = build_add(0, u, 4'h0, NONE, NONE, NONE, NONE);
+        void'(build_finish(0));
+        wait_issued(burst_blocker);
+        for (int i = 0; i < depth; i++) begin
+          burst_group(CLASS_ADDRESS, 2);
+        end
+        build_start();
+        u = plain_uop(CLASS_ALU);
+        u.dst_valid = 1'b0;
+        u.flags_write = 1'b1;
+        u.flags_dest = 5'(tag);
+        writer = build_add(0, u, 4'(next_random()), NONE, NONE, NONE, NONE);
+        for (int i = 1; i <= 2; i++) begin
+          u = plain_uop(CLASS_ADDRESS);
+          u.flags_read = 1'b1;
+          u.flags_source = 5'(tag);
+          reader = build_add(i, u, 4'h0, u.dst_valid ? 1 + pick(15) : 0, NONE, NONE, writer);
+        end
+        void'(build_finish(0));
+        wait_issued(writer);
+        wait_cycles(4);
+        schedule_event(cycle + 1, writer, 1'b1, port);
+        wait_issued(reader);
+        report_progress($sformatf("address readers in slot %0d and %0d, result on port %0d: issued %0d cycles after it",
+                                  records[reader - 1].slot, records[reader].slot, port,
+                                  records[reader].issue_cycle - records[writer].flags_cycle));
+        schedule_event(cycle + 1, burst_blocker, 1'b0, NONE);
+      end
+    end
     wait_idle();
   endtask
 
@@ -2346,7 +2385,7 @@ module tb_issue_scheduler;
     void'(build_finish(0));
     wait_issued(burst_blocker);
 
-    // Dependents of the blocker, address banks first, then four ALU banks
+    // Fill the address banks, then the ALU banks
     address_free[0] = ENTRIES - int'(records[burst_blocker].bank == 4);
     address_free[1] = ENTRIES - int'(records[burst_blocker].bank == 5);
     while (address_free[0] > 0 || address_free[1] > 0) begin
@@ -2363,7 +2402,7 @@ module tb_issue_scheduler;
     end
     wait_cycles(3);
 
-    // Completion of the blocker, warning offset cycles later
+    // Complete the blocker and raise the warning
     c = cycle + 3;
     w = c + offset;
     schedule_event(c, burst_blocker, 1'b0, NONE);
@@ -2387,7 +2426,7 @@ module tb_issue_scheduler;
     wait_idle();
   endtask
 
-  // One group of micro-ops that wait on the burst blocker
+  // Build a group that waits on the blocker
   function automatic void burst_group(input int port_class, input int width);
     uop_t u;
     build_start();
@@ -2414,7 +2453,7 @@ module tb_issue_scheduler;
     end
     ring_read(REG_WARN_COUNT);
 
-    // Throttle disabled over the ring
+    // Disable the throttle over the ring
     ring_write(REG_CONTROL, 32'h2);
     droop_burst(3, 4, figure);
     if (popcount_history[(droop_from + 2) & 63] != BANKS) begin
@@ -2437,7 +2476,7 @@ module tb_issue_scheduler;
     traffic_left = 600;
     traffic_gap = 40;
 
-    // Identity and reset values
+    // Read identity and reset values
     report_progress("ring: identity and reset values");
     ring_read(REG_ID);
     ring_write(REG_ID, 32'hffff_ffff);
@@ -2460,7 +2499,7 @@ module tb_issue_scheduler;
     ring_write(REG_CONTROL, 32'h3);
     ring_read(REG_CONTROL);
 
-    // Temperature codes
+    // Read temperature codes
     report_progress("ring: temperature codes");
     temperature = 10'h2a5;
     temp_period = 16;
@@ -2480,14 +2519,14 @@ module tb_issue_scheduler;
     temp_value = 32'h0001_03ff;
     ring_read(REG_TEMP);
 
-    // Read-only registers keep their value
+    // Write read-only registers
     report_progress("ring: writes to read-only registers");
     ring_write(REG_TEMP, 32'h0000_1234);
     ring_read(REG_TEMP);
     ring_write(REG_WARN_COUNT, 32'h0000_0077);
     ring_read(REG_WARN_COUNT);
 
-    // Warnings counted
+    // Count warnings
     report_progress("ring: warning count");
     for (int i = 0; i < 3; i++) begin
       plan_warning(cycle + 4, cycle + 4 + i);
@@ -2495,7 +2534,7 @@ module tb_issue_scheduler;
     end
     ring_read(REG_WARN_COUNT);
 
-    // Offsets that no register has
+    // Access offsets without a register
     report_progress("ring: offsets without a register");
     ring_read(12'h314);
     ring_write(12'h314, 32'h1);
@@ -2505,7 +2544,7 @@ module tb_issue_scheduler;
     ring_write(12'h305, 32'h0);
     ring_read(REG_CONTROL);
 
-    // Other nodes and responses from elsewhere
+    // Forward packets for other nodes
     report_progress("ring: packets for other nodes");
     ring_foreign(40);
     ring_packet(1'b0, 1'b1, REG_CONTROL, 32'hdead_beef);
@@ -2542,7 +2581,7 @@ module tb_issue_scheduler;
       ring_write(REG_TRIM, 32'h10 + round);
       ring_write(REG_CONTROL, 32'h3);
 
-      // Reset falls in the first ring cycle of a read of TRIM
+      // Assert reset in the first ring cycle of a TRIM read
       background_done = 1'b0;
       fork
         begin
@@ -2561,7 +2600,7 @@ module tb_issue_scheduler;
       core_reset_assert();
       traffic_left = 0;
 
-      // Ring keeps working during the reset
+      // Use the ring during the reset
       if (lengths[round] > 60) begin
         ring_foreign(2);
         ring_read(REG_ID);
@@ -2575,7 +2614,7 @@ module tb_issue_scheduler;
       core_reset_release();
       junk_in_reset = 1'b0;
 
-      // First group after release: a flags reader, then a reader whose other side waits on a load
+      // Offer readers of the reset flags in the first cycle after release
       build_start();
       u = plain_uop(CLASS_ALU);
       u.select = 1'b1;
@@ -2619,7 +2658,7 @@ module tb_issue_scheduler;
       ring_read(REG_CONTROL);
     end
 
-    // Short core reset between two ring edges while TRIM is read
+    // Pulse the core reset between two ring edges
     traffic_mix = MIX_GENERAL;
     traffic_left = 200;
     traffic_gap = 30;
@@ -2646,7 +2685,7 @@ module tb_issue_scheduler;
     ring_read(REG_TRIM);
     ring_read(REG_CONTROL);
 
-    // Core-side access taken at each ring edge after the core leaves reset
+    // Read TRIM at each ring edge after the core leaves reset
     for (int edge_count = 2; edge_count <= 6; edge_count++) begin
       traffic_mix = MIX_GENERAL;
       traffic_left = 20;
@@ -2720,7 +2759,7 @@ module tb_issue_scheduler;
       #(ring_period_ns * lengths[round]);
       ring_reset_release();
 
-      // First packet after release, then the core side again
+      // Send a packet at release, then reach the core side
       @(posedge ring_clk);
       #(ring_period_ns * 0.1);
       case (round % 3)
@@ -2793,7 +2832,7 @@ module tb_issue_scheduler;
   initial begin
     real ratio;
 
-    // Settings
+    // Read the settings
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -2813,7 +2852,7 @@ module tb_issue_scheduler;
     random_mode = test_name inside {"random", "random2", "core_reset", "ring_reset", "ring", "predicates"};
     random_latency = test_name inside {"random", "random2"};
 
-    // Quiet inputs before reset
+    // Hold inputs quiet before reset
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     disp_valid = '0;
@@ -2859,7 +2898,7 @@ module tb_issue_scheduler;
       ring_loop();
     join_none
 
-    // Watchdog on simulated time
+    // Start the watchdog
     fork
       begin
         #(period_ns * (cycle_limit + 100));

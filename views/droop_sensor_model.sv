@@ -1,8 +1,6 @@
 // Droop sensor model
 
-module droop_sensor
-  import droop_sensor_pkg::*;
-(
+module droop_sensor (
   input  logic       clk,
   output logic       droop_warn,
   output logic [9:0] temp_code,
@@ -10,6 +8,8 @@ module droop_sensor
   input  logic [7:0] trim,
   input  logic       enable
 );
+
+  import droop_sensor_pkg::*;
 
   int unsigned cycle_count = 0;
 
