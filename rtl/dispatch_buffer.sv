@@ -11,6 +11,7 @@ module dispatch_buffer
   output logic                           disp_ready,
   output logic [GROUP-1:0]               head_valid,
   output logic [GROUP-1:0][UOP_BITS-1:0] head_uop,
+  output logic [GROUP-2:0]               head_pair,
   input  logic [GROUP-1:0]               dispatched
 );
 
@@ -18,6 +19,9 @@ module dispatch_buffer
   logic                                    head_q;
   logic [1:0][GROUP-1:0]                   waiting_q;
   logic [1:0][GROUP-1:0][UOP_BITS-1:0]     group_q;
+  logic [1:0][GROUP-2:0]                   pair_q;
+  logic [GROUP-1:0][UOP_BITS-1:0]          offered;
+  logic [GROUP-2:0]                        pair_in;
   logic [1:0]                              held;
   logic                                    tail;
   logic                                    take;
@@ -34,6 +38,7 @@ module dispatch_buffer
   // Show the head group
   assign head_valid = waiting_q[head_q];
   assign head_uop = group_q[head_q];
+  assign head_pair = pair_q[head_q];
 
   // The head register holds a group whenever the buffer is not empty, so a
   // new group goes to the other one, or to the head register when empty.
@@ -69,6 +74,27 @@ module dispatch_buffer
     end
   end
 
+  // Check the fusion pairs of the offered group
+  // Every fusion condition that depends only on the contents of slots k and
+  // k+1 is evaluated here in D and stored with the group, so that fusion in
+  // W is left with the waiting bits alone.
+  assign offered = disp_uop;
+
+  for (genvar k = 0; k < GROUP-1; k++) begin : g_pair
+    logic                 producer_ok;
+    logic                 select_ok;
+    logic [PTAG_BITS-1:0] result;
+    logic                 feeds_true;
+    logic                 feeds_false;
+
+    assign producer_ok = (offered[k][U_CLASS +: 2] == CLASS_ALU) & ~offered[k][U_SELECT] & offered[k][U_DST_V] & ~offered[k][U_SRC3_V] & ~offered[k][U_FSRC_R] & ~offered[k][U_FDST_W];
+    assign select_ok = offered[k+1][U_SELECT] & ~offered[k+1][U_FDST_W] & (offered[k+1][U_COND +: 4] != COND_AL) & (offered[k+1][U_COND +: 4] != COND_NV);
+    assign result = offered[k][U_DST +: PTAG_BITS];
+    assign feeds_true = offered[k+1][U_SRC1_V] & (offered[k+1][U_SRC1 +: PTAG_BITS] == result);
+    assign feeds_false = offered[k+1][U_SRC2_V] & (offered[k+1][U_SRC2 +: PTAG_BITS] == result);
+    assign pair_in[k] = producer_ok & select_ok & (feeds_true ^ feeds_false);
+  end
+
   // Load the group registers through clock gates
   for (genvar g = 0; g < 2; g++) begin : g_group
     clock_gate u_clock_gate (
@@ -79,12 +105,15 @@ module dispatch_buffer
     );
 
     logic [GROUP-1:0][UOP_BITS-1:0] data_q;
+    logic [GROUP-2:0]               fuse_q;
 
     always_ff @(posedge gclk[g]) begin
       data_q <= disp_uop;
+      fuse_q <= pair_in;
     end
 
     assign group_q[g] = data_q;
+    assign pair_q[g] = fuse_q;
   end
 
 endmodule

@@ -4,7 +4,8 @@ module dispatch_compare
   import iq_pkg::*;
 (
   input  candidate_t [GROUP-1:0]             cand,
-  input  logic [GROUP-1:0][ENTRY_BITS-1:0]   cand_entry,
+  input  logic [GROUP-2:0][BANKS-1:0]        cand_bank,
+  input  logic [BANKS-1:0][SLOT_BITS-1:0]    bank_free_slot,
   input  logic [COLUMNS-1:0][PTAG_BITS-1:0]  resident_dst,
   input  logic [COLUMNS-1:0]                 resident_dst_valid,
   input  logic [COLUMNS-1:0]                 wake,
@@ -25,15 +26,25 @@ module dispatch_compare
   endfunction
 
   logic [COLUMNS-1:0]            pending;
+  logic [BANKS-1:0][ENTRIES-1:0] free_column;
   logic [GROUP-2:0][COLUMNS-1:0] column;
 
   // Skip free columns and those that wake this cycle
   assign pending = resident_dst_valid & ~wake;
 
-  // Decode the entries of the candidates that can feed a younger one
+  // Decode the free slot of each bank
+  for (genvar b = 0; b < BANKS; b++) begin : g_free
+    for (genvar s = 0; s < ENTRIES; s++) begin : g_slot
+      assign free_column[b][s] = (bank_free_slot[b] == SLOT_BITS'(s));
+    end
+  end
+
+  // Find the columns of the candidates that can feed a younger one
+  // The free slots are decoded from registered bank state, so only the
+  // placement one-hot from steering is left on this path.
   for (genvar m = 0; m < GROUP-1; m++) begin : g_column
-    for (genvar j = 0; j < COLUMNS; j++) begin : g_bit
-      assign column[m][j] = (cand_entry[m] == ENTRY_BITS'(j));
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign column[m][b*ENTRIES +: ENTRIES] = {ENTRIES{cand_bank[m][b]}} & free_column[b];
     end
   end
 

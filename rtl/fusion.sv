@@ -5,6 +5,7 @@ module fusion
 (
   input  logic [GROUP-1:0]               head_valid,
   input  logic [GROUP-1:0][UOP_BITS-1:0] head_uop,
+  input  logic [GROUP-2:0]               head_pair,
   output candidate_t [GROUP-1:0]         cand,
   output logic [GROUP-1:0]               absorbed
 );
@@ -26,9 +27,6 @@ module fusion
   logic [GROUP-1:0][1:0]                port_class;
   logic [GROUP-1:0]                     select;
 
-  logic [GROUP-2:0]                     producer_ok;
-  logic [GROUP-2:0]                     select_ok;
-  logic [GROUP-2:0]                     feeds_true;
   logic [GROUP-2:0]                     feeds_false;
   logic [GROUP-2:0]                     fuse;
 
@@ -54,15 +52,13 @@ module fusion
     assign select[k] = head_uop[k][U_SELECT];
   end
 
-  // Find producer and select pairs
-  // A producer must not be a select, and only a select can be absorbed, so a
+  // Fuse the marked pairs that are still waiting
+  // The buffer marks a pair from the slot contents as the group is taken. A
+  // producer must not be a select, and only a select can be absorbed, so a
   // producer is never the second half of another pair.
   for (genvar k = 0; k < GROUP-1; k++) begin : g_pair
-    assign producer_ok[k] = (port_class[k] == CLASS_ALU) & ~select[k] & dst_valid[k] & ~src_valid[k][2] & ~fsrc_read[k] & ~fdst_write[k];
-    assign select_ok[k] = select[k+1] & ~fdst_write[k+1] & (cond[k+1] != COND_AL) & (cond[k+1] != COND_NV);
-    assign feeds_true[k] = src_valid[k+1][0] & (src[k+1][0] == dst[k]);
     assign feeds_false[k] = src_valid[k+1][1] & (src[k+1][1] == dst[k]);
-    assign fuse[k] = head_valid[k] & head_valid[k+1] & producer_ok[k] & select_ok[k] & (feeds_true[k] ^ feeds_false[k]);
+    assign fuse[k] = head_valid[k] & head_valid[k+1] & head_pair[k];
   end
 
   assign absorbed = {fuse, 1'b0};

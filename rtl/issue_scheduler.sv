@@ -67,6 +67,7 @@ module issue_scheduler
   // Dispatch buffer
   logic [GROUP-1:0]               head_valid;
   logic [GROUP-1:0][UOP_BITS-1:0] head_uop;
+  logic [GROUP-2:0]               head_pair;
   logic [GROUP-1:0]               dispatched;
 
   dispatch_buffer u_dispatch_buffer (
@@ -78,6 +79,7 @@ module issue_scheduler
     .disp_ready (disp_ready),
     .head_valid (head_valid),
     .head_uop   (head_uop),
+    .head_pair  (head_pair),
     .dispatched (dispatched)
   );
 
@@ -88,6 +90,7 @@ module issue_scheduler
   fusion u_fusion (
     .head_valid (head_valid),
     .head_uop   (head_uop),
+    .head_pair  (head_pair),
     .cand       (cand),
     .absorbed   (absorbed)
   );
@@ -96,16 +99,15 @@ module issue_scheduler
   logic [BANKS-1:0]                  bank_free;
   logic [BANKS-1:0][SLOT_BITS-1:0]   bank_free_slot;
   logic [BANKS-1:0][GROUP-1:0]       bank_sel;
-  logic [GROUP-1:0][ENTRY_BITS-1:0]  cand_entry;
+  logic [GROUP-2:0][BANKS-1:0]       cand_bank;
 
   steering u_steering (
-    .cand           (cand),
-    .absorbed       (absorbed),
-    .bank_free      (bank_free),
-    .bank_free_slot (bank_free_slot),
-    .bank_sel       (bank_sel),
-    .cand_entry     (cand_entry),
-    .dispatched     (dispatched)
+    .cand       (cand),
+    .absorbed   (absorbed),
+    .bank_free  (bank_free),
+    .bank_sel   (bank_sel),
+    .cand_bank  (cand_bank),
+    .dispatched (dispatched)
   );
 
   // Dispatch compare
@@ -117,7 +119,8 @@ module issue_scheduler
 
   dispatch_compare u_dispatch_compare (
     .cand               (cand),
-    .cand_entry         (cand_entry),
+    .cand_bank          (cand_bank),
+    .bank_free_slot     (bank_free_slot),
     .resident_dst       (resident_dst),
     .resident_dst_valid (resident_dst_valid),
     .wake               (wake),

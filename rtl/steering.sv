@@ -6,9 +6,8 @@ module steering
   input  candidate_t [GROUP-1:0]              cand,
   input  logic [GROUP-1:0]                    absorbed,
   input  logic [BANKS-1:0]                    bank_free,
-  input  logic [BANKS-1:0][SLOT_BITS-1:0]     bank_free_slot,
   output logic [BANKS-1:0][GROUP-1:0]         bank_sel,
-  output logic [GROUP-1:0][ENTRY_BITS-1:0]    cand_entry,
+  output logic [GROUP-2:0][BANKS-1:0]         cand_bank,
   output logic [GROUP-1:0]                    dispatched
 );
 
@@ -28,7 +27,6 @@ module steering
   logic [GROUP-1:0][BANKS-1:0]      place;
   logic [GROUP-1:0]                 placed;
   logic [GROUP-1:0]                 written;
-  logic [BANKS-1:0][ENTRY_BITS-1:0] bank_entry;
 
   // Count the set bits
   function automatic logic [2:0] count(input logic [7:0] bits);
@@ -38,18 +36,6 @@ module steering
       total = total + {2'b00, bits[i]};
     end
     return total;
-  endfunction
-
-  // Pick the entry index of the chosen bank
-  function automatic logic [ENTRY_BITS-1:0] entry_of(input logic [BANKS-1:0] where, input logic [BANKS-1:0][ENTRY_BITS-1:0] indices);
-    logic [ENTRY_BITS-1:0] entry;
-    entry = '0;
-    for (int i = 0; i < BANKS; i++) begin
-      if (where[i]) begin
-        entry = entry | indices[i];
-      end
-    end
-    return entry;
   endfunction
 
   // Sort the candidates by class
@@ -127,16 +113,10 @@ module steering
   // Retire the absorbed half of each written pair
   assign dispatched = written | (absorbed & {written[GROUP-2:0], 1'b0});
 
-  // Give each candidate the entry index of its bank
-  // The index is taken from the placement rather than the prefix, to keep the
-  // prefix off this path. A candidate that is not written has no younger
-  // candidate written either, so its index is then never used.
-  for (genvar b = 0; b < BANKS; b++) begin : g_entry
-    assign bank_entry[b] = ENTRY_BITS'(b * ENTRIES) + ENTRY_BITS'(bank_free_slot[b]);
-  end
-
-  for (genvar k = 0; k < GROUP; k++) begin : g_cand_entry
-    assign cand_entry[k] = entry_of(place[k], bank_entry);
-  end
+  // Give the older candidates their banks
+  // The bank is taken from the placement rather than the prefix, to keep the
+  // prefix off the dispatch compare. A candidate that is not written has no
+  // younger candidate written either, so its bank is then never used.
+  assign cand_bank = place[GROUP-2:0];
 
 endmodule

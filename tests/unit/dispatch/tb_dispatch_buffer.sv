@@ -16,16 +16,21 @@ module tb_dispatch_buffer;
   logic                           disp_ready;
   logic [GROUP-1:0]               head_valid;
   logic [GROUP-1:0][UOP_BITS-1:0] head_uop;
+  logic [GROUP-2:0]               head_pair;
   logic [GROUP-1:0]               dispatched;
 
   int policy;
   int prefix;
   int taken;
   int finished;
+  int pairs_seen;
+  logic [GROUP-2:0] offered_pairs;
 
   typedef struct {
     logic [GROUP-1:0]          mask;
     logic [GROUP*UOP_BITS-1:0] data;
+    logic [GROUP-2:0]          pairs;
+    logic [GROUP-2:0]          taken;
   } group_t;
 
   group_t model[$];
@@ -40,6 +45,7 @@ module tb_dispatch_buffer;
     .disp_ready (disp_ready),
     .head_valid (head_valid),
     .head_uop   (head_uop),
+    .head_pair  (head_pair),
     .dispatched (dispatched)
   );
 
@@ -59,11 +65,16 @@ module tb_dispatch_buffer;
     end
   end
 
-  // Offer a group of random slots
+  // Offer a group of random slots, with the pairs that it holds
   task automatic offer(input logic [GROUP-1:0] valid);
+    uop_t slots[GROUP];
+    random_group(slots);
     disp_valid = valid;
     for (int k = 0; k < GROUP; k++) begin
-      disp_uop[k*UOP_BITS +: UOP_BITS] = pack_uop(random_uop());
+      disp_uop[k*UOP_BITS +: UOP_BITS] = pack_uop(slots[k]);
+    end
+    for (int k = 0; k < GROUP - 1; k++) begin
+      offered_pairs[k] = pair_rule(slots[k], slots[k+1]);
     end
   endtask
 
@@ -76,6 +87,8 @@ module tb_dispatch_buffer;
     end else begin
       check(head_valid === model[0].mask, $sformatf("%s: head_valid %b, expected %b", name, head_valid, model[0].mask));
       check(head_uop === model[0].data, $sformatf("%s: head_uop differs from the group taken", name));
+      check((head_pair & model[0].taken) === (model[0].pairs & model[0].taken),
+            $sformatf("%s: head_pair %b, expected %b where both slots were taken", name, head_pair, model[0].pairs));
     end
     @(posedge clk);
     if (!rst_n) begin
@@ -86,7 +99,8 @@ module tb_dispatch_buffer;
         model[0].mask = model[0].mask & ~dispatched;
       end
       if (disp_ready && disp_valid != '0) begin
-        model.push_back('{disp_valid, disp_uop});
+        model.push_back('{disp_valid, disp_uop, offered_pairs, disp_valid[GROUP-2:0] & disp_valid[GROUP-1:1]});
+        pairs_seen += $countones(offered_pairs & disp_valid[GROUP-2:0] & disp_valid[GROUP-1:1]);
         taken++;
       end
       if (model.size() > 0 && model[0].mask == '0) begin
@@ -99,6 +113,7 @@ module tb_dispatch_buffer;
   endtask
 
   initial begin
+    pairs_seen = 0;
     scan_en = 1'b0;
     policy = ALL;
     prefix = 0;
@@ -167,7 +182,7 @@ module tb_dispatch_buffer;
       if (failures > 20) break;
     end
     rst_n = 1'b1;
-    $display("dispatch buffer: %0d groups taken", taken);
+    $display("dispatch buffer: %0d groups taken, %0d pairs marked", taken, pairs_seen);
 
     finish("dispatch buffer");
     $finish;

@@ -5,7 +5,8 @@ module tb_dispatch_compare;
   import unit_dispatch_pkg::*;
 
   candidate_t [GROUP-1:0]            cand;
-  logic [GROUP-1:0][ENTRY_BITS-1:0]  cand_entry;
+  logic [GROUP-2:0][BANKS-1:0]       cand_bank;
+  logic [BANKS-1:0][SLOT_BITS-1:0]   bank_free_slot;
   logic [COLUMNS-1:0][PTAG_BITS-1:0] resident_dst;
   logic [COLUMNS-1:0]                resident_dst_valid;
   logic [COLUMNS-1:0]                wake;
@@ -16,7 +17,8 @@ module tb_dispatch_compare;
 
   dispatch_compare dut (
     .cand               (cand),
-    .cand_entry         (cand_entry),
+    .cand_bank          (cand_bank),
+    .bank_free_slot     (bank_free_slot),
     .resident_dst       (resident_dst),
     .resident_dst_valid (resident_dst_valid),
     .wake               (wake),
@@ -24,14 +26,31 @@ module tb_dispatch_compare;
     .vec_b              (vec_b)
   );
 
+  // Place candidate k on the bank and free slot of an entry index
+  task automatic place(input int k, input int entry);
+    cand_bank[k] = BANKS'(1) << (entry / ENTRIES);
+    bank_free_slot[entry / ENTRIES] = SLOT_BITS'(entry % ENTRIES);
+  endtask
+
+  // Entry index that steering gave candidate m, or -1 without a bank
+  function automatic int entry_of(input int m);
+    for (int b = 0; b < BANKS; b++) begin
+      if (cand_bank[m][b]) return b * ENTRIES + int'(bank_free_slot[b]);
+    end
+    return -1;
+  endfunction
+
   // Clear the group and the resident tags
   task automatic clear_all();
     for (int k = 0; k < GROUP; k++) begin
       cand[k] = class_candidate(CLASS_ALU);
       cand[k].dst = PTAG_BITS'(200 + k);
       cand[k].dst_valid = 1'b1;
-      cand_entry[k] = ENTRY_BITS'(COLUMNS - 1 - k);
     end
+    bank_free_slot = '0;
+    place(0, 5 * ENTRIES + 5);
+    place(1, 4 * ENTRIES + 4);
+    place(2, 1);
     for (int j = 0; j < COLUMNS; j++) begin
       resident_dst[j] = PTAG_BITS'(j);
     end
@@ -53,11 +72,11 @@ module tb_dispatch_compare;
         if (cand[k].src_b_wait && resident_dst_valid[j] && !wake[j] && resident_dst[j] == cand[k].src_b) want_b[k][j] = 1'b1;
       end
       for (int m = 0; m < k; m++) begin
-        if (!cand[m].valid || !cand[m].dst_valid) continue;
+        if (!cand[m].valid || !cand[m].dst_valid || entry_of(m) < 0) continue;
         for (int s = 0; s < 3; s++) begin
-          if (cand[k].src_a_wait[s] && cand[k].src_a[s] == cand[m].dst) want_a[k][cand_entry[m]] = 1'b1;
+          if (cand[k].src_a_wait[s] && cand[k].src_a[s] == cand[m].dst) want_a[k][entry_of(m)] = 1'b1;
         end
-        if (cand[k].src_b_wait && cand[k].src_b == cand[m].dst) want_b[k][cand_entry[m]] = 1'b1;
+        if (cand[k].src_b_wait && cand[k].src_b == cand[m].dst) want_b[k][entry_of(m)] = 1'b1;
       end
     end
     check(vec_a === want_a, $sformatf("%s: vec_a %h, expected %h", name, vec_a, want_a));
@@ -111,11 +130,11 @@ module tb_dispatch_compare;
     // Same-cycle producer, older only
     clear_all();
     cand[0].dst = 8'h90;
-    cand_entry[0] = 6'd20;
+    place(0, 20);
     cand[2].src_a[1] = 8'h90;
     cand[2].src_a_wait = 3'b010;
     cand[1].dst = 8'h91;
-    cand_entry[1] = 6'd12;
+    place(1, 12);
     cand[0].src_a[0] = 8'h91;
     cand[0].src_a_wait = 3'b001;
     #1;
@@ -132,10 +151,28 @@ module tb_dispatch_compare;
     #1;
     check(vec_a[2] === '0, "same cycle: producer without destination");
 
+    // Same-cycle producer without a bank
+    cand[0].dst_valid = 1'b1;
+    cand_bank[0] = '0;
+    #1;
+    check(vec_a[2] === '0, "same cycle: producer without a bank");
+    compare_reference("no bank");
+
+    // Every bank and free slot of an older producer
+    for (int entry = 0; entry < COLUMNS; entry++) begin
+      clear_all();
+      cand[0].dst = 8'h90;
+      place(0, entry);
+      cand[1].src_a[0] = 8'h90;
+      cand[1].src_a_wait = 3'b001;
+      #1;
+      check(vec_a[1] === COLUMNS'(1) << entry, $sformatf("older producer in entry %0d: vec_a %h", entry, vec_a[1]));
+    end
+
     // Fused pair waits on a resident and an older candidate
     clear_all();
     cand[0].dst = 8'h70;
-    cand_entry[0] = ENTRY_BITS'(COLUMNS - 1);
+    place(0, COLUMNS - 1);
     cand[1].select = 1'b1;
     cand[1].src_a[0] = 8'd3;
     cand[1].src_a[1] = 8'd4;
@@ -155,6 +192,9 @@ module tb_dispatch_compare;
       end
       resident_dst_valid = {$urandom(), $urandom()};
       wake = {$urandom(), $urandom()} & {$urandom(), $urandom()};
+      for (int b = 0; b < BANKS; b++) begin
+        bank_free_slot[b] = SLOT_BITS'($urandom_range(0, ENTRIES - 1));
+      end
       for (int k = 0; k < GROUP; k++) begin
         cand[k] = class_candidate(CLASS_ALU);
         cand[k].valid = ($urandom_range(0, 3) != 0);
@@ -176,7 +216,9 @@ module tb_dispatch_compare;
             cand[k].src_b_wait = 1'($urandom_range(0, 1));
           end
         endcase
-        cand_entry[k] = ENTRY_BITS'($urandom_range(0, COLUMNS - 1));
+        if (k < GROUP - 1) begin
+          cand_bank[k] = ($urandom_range(0, 7) == 0) ? '0 : BANKS'(1) << $urandom_range(0, BANKS - 1);
+        end
         if ($urandom_range(0, 1) == 1 && k > 0) begin
           cand[k].src_a[0] = cand[$urandom_range(0, k - 1)].dst;
         end

@@ -4,28 +4,61 @@ module tb_fusion;
   import iq_pkg::*;
   import unit_dispatch_pkg::*;
 
+  logic                           clk;
+  logic                           rst_n;
+  logic                           scan_en;
+  logic [GROUP-1:0]               disp_valid;
+  logic [GROUP*UOP_BITS-1:0]      disp_uop;
+  logic                           disp_ready;
   logic [GROUP-1:0]               head_valid;
   logic [GROUP-1:0][UOP_BITS-1:0] head_uop;
+  logic [GROUP-2:0]               head_pair;
+  logic [GROUP-1:0]               dispatched;
   candidate_t [GROUP-1:0]         cand;
   logic [GROUP-1:0]               absorbed;
 
   uop_t slots[GROUP];
   int pairs;
 
+  // The pair check runs in the buffer as a group is taken, so the bench
+  // drives fusion through the buffer.
+  dispatch_buffer u_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .disp_valid (disp_valid),
+    .disp_uop   (disp_uop),
+    .disp_ready (disp_ready),
+    .head_valid (head_valid),
+    .head_uop   (head_uop),
+    .head_pair  (head_pair),
+    .dispatched (dispatched)
+  );
+
   fusion dut (
     .head_valid (head_valid),
     .head_uop   (head_uop),
+    .head_pair  (head_pair),
     .cand       (cand),
     .absorbed   (absorbed)
   );
 
-  // Drive a group and let it settle
+  initial clk = 1'b0;
+  always #5 clk = ~clk;
+
+  // Retire the whole head group every cycle
+  assign dispatched = head_valid;
+
+  // Offer a group, take it and let the head settle
   task automatic apply(input logic [GROUP-1:0] valid);
-    head_valid = valid;
+    check(disp_ready === 1'b1, "buffer ready for the next group");
+    disp_valid = valid;
     for (int k = 0; k < GROUP; k++) begin
-      head_uop[k] = pack_uop(slots[k]);
+      disp_uop[k*UOP_BITS +: UOP_BITS] = pack_uop(slots[k]);
     end
+    @(posedge clk);
     #1;
+    disp_valid = '0;
   endtask
 
   // Fill the group with independent ALU micro-ops
@@ -69,20 +102,10 @@ module tb_fusion;
     slots[k+1].reorder = 7'd41;
   endtask
 
-  // Reference rule, written from the fusion conditions one by one
+  // Reference rule, on both halves still waiting
   function automatic bit may_fuse(input logic [GROUP-1:0] valid, input int k);
-    int hits;
     if (!valid[k] || !valid[k+1]) return 0;
-    if (!slots[k+1].select) return 0;
-    hits = 0;
-    if (slots[k+1].src_valid[0] && slots[k+1].src[0] == slots[k].dst) hits++;
-    if (slots[k+1].src_valid[1] && slots[k+1].src[1] == slots[k].dst) hits++;
-    if (hits != 1) return 0;
-    if (slots[k].port_class != CLASS_ALU || slots[k].select) return 0;
-    if (!slots[k].dst_valid || slots[k].src_valid[2]) return 0;
-    if (slots[k].fsrc_read || slots[k].fdst_write || slots[k+1].fdst_write) return 0;
-    if (slots[k+1].cond == COND_AL || slots[k+1].cond == COND_NV) return 0;
-    return 1;
+    return pair_rule(slots[k], slots[k+1]);
   endfunction
 
   function automatic logic [1:0] expected_kind(input uop_t u);
@@ -173,6 +196,15 @@ module tb_fusion;
   endtask
 
   initial begin
+    scan_en = 1'b0;
+    disp_valid = '0;
+    disp_uop = '0;
+    rst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    #1;
+
     $display("fusion: directed cases");
 
     // Producer feeds the true operand
@@ -310,28 +342,7 @@ module tb_fusion;
     pairs = 0;
     for (int n = 0; n < 20000; n++) begin
       logic [GROUP-1:0] valid;
-      for (int k = 0; k < GROUP; k++) begin
-        slots[k] = random_uop();
-      end
-      for (int k = 0; k < GROUP - 1; k++) begin
-        if ($urandom_range(0, 1) == 1) begin
-          slots[k+1].select = 1'b1;
-          slots[k].dst_valid = 1'b1;
-          if ($urandom_range(0, 1) == 1) begin
-            slots[k].port_class = CLASS_ALU;
-            slots[k].select = 1'b0;
-            slots[k].src_valid[2] = 1'b0;
-            slots[k].fsrc_read = 1'b0;
-            slots[k].fdst_write = 1'b0;
-            slots[k+1].fdst_write = 1'b0;
-          end
-          if ($urandom_range(0, 1) == 1) begin
-            slots[k+1].src[0] = slots[k].dst;
-          end else begin
-            slots[k+1].src[1] = slots[k].dst;
-          end
-        end
-      end
+      random_group(slots);
       valid = 4'($urandom_range(0, 15));
       apply(valid);
       compare_reference(valid, $sformatf("random %0d", n));

@@ -7,21 +7,19 @@ module tb_steering;
   candidate_t [GROUP-1:0]           cand;
   logic [GROUP-1:0]                 absorbed;
   logic [BANKS-1:0]                 bank_free;
-  logic [BANKS-1:0][SLOT_BITS-1:0]  bank_free_slot;
   logic [BANKS-1:0][GROUP-1:0]      bank_sel;
-  logic [GROUP-1:0][ENTRY_BITS-1:0] cand_entry;
+  logic [GROUP-2:0][BANKS-1:0]      cand_bank;
   logic [GROUP-1:0]                 dispatched;
 
   int placed_total;
 
   steering dut (
-    .cand           (cand),
-    .absorbed       (absorbed),
-    .bank_free      (bank_free),
-    .bank_free_slot (bank_free_slot),
-    .bank_sel       (bank_sel),
-    .cand_entry     (cand_entry),
-    .dispatched     (dispatched)
+    .cand       (cand),
+    .absorbed   (absorbed),
+    .bank_free  (bank_free),
+    .bank_sel   (bank_sel),
+    .cand_bank  (cand_bank),
+    .dispatched (dispatched)
   );
 
   // Set up a group from four classes, with none absorbed
@@ -115,10 +113,9 @@ module tb_steering;
 
     check(bank_sel === sel_ref, $sformatf("%s: bank_sel %h, expected %h", name, bank_sel, sel_ref));
     check(dispatched === dispatched_ref, $sformatf("%s: dispatched %b, expected %b", name, dispatched, dispatched_ref));
-    for (int k = 0; k < GROUP; k++) begin
+    for (int k = 0; k < GROUP - 1; k++) begin
       if (written[k]) begin
-        check(cand_entry[k] === ENTRY_BITS'(bank_of[k] * ENTRIES + int'(bank_free_slot[bank_of[k]])),
-              $sformatf("%s: cand %0d entry %0d", name, k, cand_entry[k]));
+        check(cand_bank[k] === BANKS'(1) << bank_of[k], $sformatf("%s: cand %0d bank %b, expected bank %0d", name, k, cand_bank[k], bank_of[k]));
       end
     end
     placed_total += $countones(written);
@@ -139,9 +136,6 @@ module tb_steering;
   initial begin
     placed_total = 0;
     bank_free = '1;
-    for (int b = 0; b < BANKS; b++) begin
-      bank_free_slot[b] = SLOT_BITS'((b + 1) % ENTRIES);
-    end
 
     $display("steering: directed cases");
 
@@ -157,11 +151,11 @@ module tb_steering;
       check(dispatched === 4'b1111, "ALU ALU ALU MUL: all dispatched");
     end
 
-    // Entry index of each bank
+    // Bank of each older candidate
     group(CLASS_ALU, CLASS_ALU, CLASS_ALU, CLASS_BRANCH);
     #1;
-    check(cand_entry[3] === ENTRY_BITS'(1) && cand_entry[0] === ENTRY_BITS'(ENTRIES + 2) && cand_entry[2] === ENTRY_BITS'(3 * ENTRIES + 4),
-          $sformatf("entry index is bank * ENTRIES + free slot: %0d %0d %0d", cand_entry[3], cand_entry[0], cand_entry[2]));
+    check(cand_bank[0] === 6'b000010 && cand_bank[1] === 6'b000100 && cand_bank[2] === 6'b001000,
+          $sformatf("bank one-hot of each candidate: %b %b %b", cand_bank[0], cand_bank[1], cand_bank[2]));
 
     // Two branches: the second and younger wait
     group(CLASS_BRANCH, CLASS_ALU, CLASS_BRANCH, CLASS_ALU);
@@ -238,9 +232,6 @@ module tb_steering;
         end
       end
       bank_free = 6'($urandom_range(0, 63)) | 6'($urandom_range(0, 63));
-      for (int b = 0; b < BANKS; b++) begin
-        bank_free_slot[b] = SLOT_BITS'($urandom_range(0, ENTRIES - 1));
-      end
       #1;
       compare_reference($sformatf("random %0d", n));
       if (failures > 20) break;

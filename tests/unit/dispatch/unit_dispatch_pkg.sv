@@ -92,6 +92,47 @@ package unit_dispatch_pkg;
     return u;
   endfunction
 
+  // Reference pair rule, written from the fusion conditions on slot contents
+  function automatic bit pair_rule(input uop_t producer, input uop_t select);
+    int hits;
+    if (!select.select) return 0;
+    hits = 0;
+    if (select.src_valid[0] && select.src[0] == producer.dst) hits++;
+    if (select.src_valid[1] && select.src[1] == producer.dst) hits++;
+    if (hits != 1) return 0;
+    if (producer.port_class != CLASS_ALU || producer.select) return 0;
+    if (!producer.dst_valid || producer.src_valid[2]) return 0;
+    if (producer.fsrc_read || producer.fdst_write || select.fdst_write) return 0;
+    if (select.cond == COND_AL || select.cond == COND_NV) return 0;
+    return 1;
+  endfunction
+
+  // Make a random group in which about half the neighbours look like pairs
+  task automatic random_group(output uop_t slots[GROUP]);
+    for (int k = 0; k < GROUP; k++) begin
+      slots[k] = random_uop();
+    end
+    for (int k = 0; k < GROUP - 1; k++) begin
+      if ($urandom_range(0, 1) == 1) begin
+        slots[k+1].select = 1'b1;
+        slots[k].dst_valid = 1'b1;
+        if ($urandom_range(0, 1) == 1) begin
+          slots[k].port_class = CLASS_ALU;
+          slots[k].select = 1'b0;
+          slots[k].src_valid[2] = 1'b0;
+          slots[k].fsrc_read = 1'b0;
+          slots[k].fdst_write = 1'b0;
+          slots[k+1].fdst_write = 1'b0;
+        end
+        if ($urandom_range(0, 1) == 1) begin
+          slots[k+1].src[0] = slots[k].dst;
+        end else begin
+          slots[k+1].src[1] = slots[k].dst;
+        end
+      end
+    end
+  endtask
+
   // Pack a micro-op into a rename slot
   function automatic logic [UOP_BITS-1:0] pack_uop(input uop_t u);
     logic [UOP_BITS-1:0] slot;
