@@ -75,6 +75,12 @@ run_seed() {
 passed=0
 failed=0
 missed=()
+listed=0
+
+# Runs that are known to fail, one "bench args simulator" a line with its reason
+is_listed() {
+  grep -q "^$1 $2 $3 " "$unit/pending" 2>/dev/null
+}
 
 # With --broken, run each bench once on a copy that holds its planted fault, which the bench must catch
 if [ "${1:-}" = "--broken" ]; then
@@ -133,8 +139,17 @@ for simulator in verilator icarus; do
     for args in $(seeds_of "$bench"); do
       log="$folder/run_${args//[^a-z0-9]/_}.log"
       if run_seed "$simulator" "$folder" "$bench" "$args" "$log"; then
-        echo "pass $bench $args on $simulator"
-        passed=$((passed + 1))
+        if is_listed "$bench" "$args" "$simulator"; then
+          echo "FAIL $bench $args on $simulator: passes but is listed in tests/unit/pending"
+          failed=$((failed + 1))
+          missed+=("$bench $args on $simulator (stale pending row)")
+        else
+          echo "pass $bench $args on $simulator"
+          passed=$((passed + 1))
+        fi
+      elif is_listed "$bench" "$args" "$simulator"; then
+        echo "listed miss $bench $args on $simulator: $(grep -v '^- \|\$finish called' "$log" | tail -n 1)"
+        listed=$((listed + 1))
       else
         echo "FAIL $bench $args on $simulator: $(grep -v '^- \|\$finish called' "$log" | tail -n 1)"
         failed=$((failed + 1))
@@ -144,8 +159,9 @@ for simulator in verilator icarus; do
   done
 done
 
-echo "$passed passed, $failed failed"
+echo "listed misses: $listed (tests/unit/pending)"
 for miss in "${missed[@]}"; do
   echo "  miss: $miss"
 done
+echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
