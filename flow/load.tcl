@@ -1,0 +1,113 @@
+# Stage setup for OpenROAD
+
+source flow/settings.tcl
+set build $::env(BUILD)
+set_thread_count [expr {min($thread_count, $::env(THREADS))}]
+puts "flow: [thread_count] threads"
+
+# Read both corners
+# Cells are read before the macros, so that the constraints take ps and fF
+# from the cell libraries.
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+
+# Open the previous stage
+proc open_stage {name} {
+  global build
+  puts "flow: reading $build/$name.odb"
+  read_db $build/$name.odb
+}
+
+# Save this stage
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  puts "flow: wrote $build/$name.odb"
+}
+
+# Read the flow's constraints
+# A warning while reading them means that a name matched nothing, so it
+# stops the stage. The flow times the functional mode, whose hold checks on
+# the scan inputs also cover the shift paths.
+proc read_constraints {} {
+  global flow_sdc
+  utl::teeStringBegin
+  read_sdc $flow_sdc
+  set log [utl::teeStringEnd]
+  if {[regexp -line {^\[(WARNING|ERROR) STA-[0-9]+\].*$} $log line]} {
+    error "flow: $flow_sdc: $line"
+  }
+  puts "flow: read $flow_sdc"
+  check_timing_setup
+}
+
+# Stop on an unconstrained endpoint or any other fault that check_setup finds
+# The asynchronous resets have no input delay by design, and only they may
+# lack one.
+proc check_timing_setup {} {
+  global asynchronous_inputs
+  set faults 0
+  foreach fault [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+    set objects [lrange $fault 1 end]
+    if {[string match "*missing set_input_delay*" [lindex $fault 0]]} {
+      set kept {}
+      foreach object $objects {
+        if {$object ni $asynchronous_inputs} {
+          lappend kept $object
+        }
+      }
+      if {![llength $kept]} {
+        continue
+      }
+      set objects $kept
+    }
+    puts "flow: [lindex $fault 0]"
+    foreach object [lrange $objects 0 19] {
+      puts "flow:   $object"
+    }
+    incr faults
+  }
+  if {$faults} {
+    error "flow: check_setup found $faults kinds of fault"
+  }
+  puts "flow: check_setup is clean"
+}
+
+# Set wire parasitics
+# The platform gives M8 and M9 no resistance, which stops the grid's drop
+# analysis, so they take the extraction rules' values.
+proc set_parasitics {} {
+  global platform_dir m8_resistance m9_resistance
+  global min_routing_layer max_routing_layer min_clock_layer
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance $m8_resistance
+  set_layer_rc -layer M9 -resistance $m9_resistance
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_layer-$max_routing_layer
+}
+
+# Every supply pin must be on its net
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        puts "flow: open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "flow: $open supply pins are not connected"
+  }
+  puts "flow: every supply pin is connected"
+}

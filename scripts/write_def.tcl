@@ -1,0 +1,4 @@
+# DEF of a stage for the layout picture
+
+read_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
