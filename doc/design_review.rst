@@ -25,7 +25,7 @@ Bench runs are named by their ``+test=`` argument. Placed timing, the IR figures
      - W also compares against the flags results registered in the same cycle, and the table is written from the same register.
      - ``flags_timing`` (reader in W at every offset from c-1 to c+2, on every flags port)
    * - R3
-     - Only the new row of the age matrix is written. A in slot 3, B in slot 6 with row 6 = {3}, A freed, C written to slot 3 with row 3 = {6}. B and C each see the other as older, and the bank hangs or grants two.
+     - Only the new row of the age matrix is written. A in slot 1, B in slot 4 with row 4 = {1}, A freed, C written to slot 1 with row 1 = {4}. B and C each see the other as older, and the bank hangs or grants two.
      - high
      - Writing slot n sets row n to every valid entry of the bank and clears bit n in every other row.
      - RTL assertion in ``issue_bank`` that exactly one of [i][j] and [j][i] is set for every valid pair, ``directed`` (slot reuse), ``random``
@@ -50,7 +50,7 @@ Bench runs are named by their ``+test=`` argument. Placed timing, the IR figures
      - A four-phase handshake, in which a reset clears only the request or acknowledge and never the held data. The core reset state is synchronized into the ring domain, and ``ring_node`` answers with an error during a core reset.
      - ``core_reset`` (core reset during a ring read and a ring write), ``ring_reset`` (ring reset during a core-side update)
    * - R8
-     - After a core reset, slot 34 holds a new load that has not been granted, and an old completion for index 34 arrives. The column clears and the new load is freed without issuing.
+     - After a core reset, entry 34 holds a new load that has not been granted, and an old completion for index 34 arrives. The column clears and the new load is freed without issuing.
      - medium
      - A completion acts only on an entry marked as a granted load. The interface requires that no completion of a load granted before a core reset is returned after it.
      - ``directed`` (completion for an entry that is not a granted load), ``core_reset``
@@ -62,12 +62,12 @@ Bench runs are named by their ``+test=`` argument. Placed timing, the IR figures
    * - R10
      - The W stage with the buffer, fusion, a four-step steering chain, fan-out, a 4:1 write multiplexer and 156 um of wire to the far macro adds up to about 980 ps of about 1,000 ps.
      - high
-     - Payloads and matrix vectors travel ahead of the steering select and are picked at each bank. Steering is a parallel count.
+     - Payloads and matrix vectors travel ahead of the steering select and are picked at each bank. Steering is a parallel count. When placement still found the worst path in W, two more steps were taken out of it. The dispatch buffer marks each adjacent pair that would fuse as the group is taken (stage D), so fusion in W only checks that both halves are still waiting. The dispatch compare builds a same-group producer's column from its one-hot bank and that bank's free slot instead of from an encoded entry index.
      - placed timing at SS in ``runs/``, worst W-stage path
    * - R11
      - The wakeup-select loop with an index decode takes about 850 ps, and load completions registered at the south edge add about 150 ps of wire and decode (about 930 ps).
      - high
-     - One wire for each column and no decode. Completions are decoded before a register at the center of the bank band, with the flags results beside them.
+     - One wire for each column and no decode. Completions are decoded before their register in ``wakeup``, where the flags results are registered too. The flow does not fence these registers, so their place is left to placement.
      - placed timing at SS in ``runs/``, worst wakeup-select path
    * - R12
      - A 1% limit on each rail at the sensor lets VDD drop 7 mV and VSS rise 7 mV, 2% across the sensor. A single-cut stack from M5 to M8 alone drops about 20 mV at 0.57 mA.

@@ -83,7 +83,7 @@ The block's own limits of 3% static drop on each rail, and 1% for the VDD drop p
 Sensor
 ------
 
-The droop and thermal sensor ``u_sensor`` sits at the center of the bank band, and its trim and temperature are read and written through the register ring (addresses ``0x300`` to ``0x3FF``). Its views and their budgets are described in `Droop sensor <sensor.rst>`_ and are handed over with the block.
+The droop and thermal sensor ``u_sensor`` sits in the bank band within 20 um of the center of the wakeup matrices, directly under a feed point of the block's grid, and its trim and temperature are read and written through the register ring (addresses ``0x300`` to ``0x3FF``). Its views and their budgets are described in `Droop sensor <sensor.rst>`_ and are handed over with the block.
 
 Hand-off views
 --------------

@@ -3,14 +3,14 @@ Plan of the issue scheduler
 
 ``issue_scheduler`` is the integer issue scheduler of a wide out-of-order core. It takes up to four renamed micro-ops per cycle from rename, merges an inserted select with its producer where it can, and holds the micro-ops in six issue banks, one for each issue port, until their operands and predicates are ready. Every cycle each bank grants its oldest ready entry, if it has one, and reads that entry's 138-bit payload from its own payload macros. The block sustains four dispatched and up to six issued micro-ops per cycle. The power team's droop and thermal sensor sits inside it, and the L2-to-fetch fill bus passes through it.
 
-The block is one flat ASAP7 level of about 50,000 cells and 18 SRAM macros, timed at 900 MHz (1.111 ns) at SS, 0.63 V and 100 C. Each of the 96 cores of the server processor carries one instance. What you see at the ports and registers is specified in `Interface of the issue scheduler <interface.rst>`_, and the sensor's views are described in `Droop sensor <sensor.rst>`_.
+The block is one flat ASAP7 level of about 50,000 cells (46,443 at the first synthesis) and 18 SRAM macros, timed at 900 MHz (1.111 ns) at SS, 0.63 V and 100 C. Each of the 96 cores of the server processor carries one instance. What you see at the ports and registers is specified in `Interface of the issue scheduler <interface.rst>`_, and the sensor's views are described in `Droop sensor <sensor.rst>`_.
 
 The banks follow a comparable core that serves each of its integer pipelines from an independent issue queue and has two address-generation ports [A76]_ (sections Execution Units and Memory subsystem). The fill bus has the width of that core's 256-bit read interface from the L2 cache to its instruction cache [A76]_ (section Front-end).
 
 Banks and ports
 ---------------
 
-The size parameter ``ENTRIES`` sets the entries of each bank. It is 8 in this plan and may be set from 6 to 10. A value above 8 lengthens the wakeup-select loop, so it must be checked at placement. An entry index is ``bank * ENTRIES + slot`` in 6 bits.
+The size parameter ``ENTRIES`` in ``rtl/iq_pkg.sv`` sets the entries of each bank. It is 6, so the block holds 36 entries, and an entry index is ``bank * 6 + slot`` from 0 to 35, carried in 6 bits. The specification allows 6 to 10. The plan started at 8, and 6 was chosen at the first synthesis as the size nearest the planned cell count (see `Cells and flip-flops`_). A larger value lengthens the wakeup-select loop and must be checked at placement.
 
 .. list-table::
    :header-rows: 1
@@ -37,10 +37,10 @@ Pipeline
      - Work
    * - D
      - t
-     - The rename link hands over a group of up to four slots, and the group is registered in the dispatch buffer.
+     - The rename link hands over a group of up to four slots. The group is registered in the dispatch buffer together with a mark for each adjacent pair of slots that would fuse.
    * - W
      - t+1
-     - Fusion, steering, the dispatch compare and the predicate lookup work on the head group. The new entries, their matrix rows, their age rows and their payloads are written at the end of the cycle.
+     - Fusion of the marked pairs, steering, the dispatch compare and the predicate lookup work on the head group. The new entries, their matrix rows, their age rows and their payloads are written at the end of the cycle.
    * - S
      - t+2
      - Each bank finds its ready entries and grants the oldest. The granted slot is the payload read address.
@@ -53,9 +53,13 @@ Pipeline
 
 A micro-op that is ready on arrival shows at its issue port 4 cycles after the handshake, one cycle inside the bound of 5. The dispatch compare shares W with steering, because a stage of its own would use that spare cycle.
 
+W does fusion, steering, the dispatch compare and the predicate lookup in one cycle, so part of its work is done in D and part is kept off its critical path. As a group is taken, the dispatch buffer checks each of the three adjacent pairs against every fusion condition that depends only on the contents of the two slots, and stores the three marks with the group. Fusion in W then only checks that both halves of a marked pair are still waiting, so the decision to fuse no longer waits for tag compares. One compare is repeated in W to find which operand of the select the producer feeds, and it only steers the fields of the merged entry.
+
 In W the four payloads and their matrix vectors leave the dispatch buffer toward all six banks at once, and each bank picks its own with the steering result. Only the few steering select wires arrive late at the banks. Steering itself is a parallel count over the group, not a chain of bank choices.
 
-An entry keeps one dependency vector for each side of a select, with a bit for every entry index. When its predicate resolves, the condition code picks the live side, and only that side gates readiness. A granted single-cycle producer drives its matrix column, one wire for each entry and without a decode, through all six banks. Its dependents can then be granted in the very next cycle, so the wakeup-select loop closes in one cycle and is the critical path of the block. Load completions are decoded to one-hot columns and registered at the center of the bank band together with the flags results, and a dependent of a load can be granted in the cycle after its index arrives. The wakeup time of every kind of entry is given in the interface.
+The dispatch compare matches each waiting source against the 36 resident destination tags and against the destinations of the older micro-ops of the group. A match with an older micro-op of the group needs that producer's column, which is only known once steering has placed it. The column is built from steering's one-hot bank of the producer and that bank's free slot, which is decoded from registered bank state. No encoded entry index is formed and compared against every column, so only the placement one-hot is late on this path. Both steps were added when the first placed run still had the worst path of the block in W.
+
+An entry keeps one dependency vector for each side of a select, with a bit for every entry index. When its predicate resolves, the condition code picks the live side, and only that side gates readiness. A granted single-cycle producer drives its matrix column, one wire for each entry and without a decode, through all six banks. Its dependents can then be granted in the very next cycle, so the wakeup-select loop closes in one cycle and is the critical path of the block. Load completions are decoded to one-hot columns before they are registered in ``wakeup`` with the flags results, so a dependent of a load can be granted in the cycle after its index arrives. The wakeup time of every kind of entry is given in the interface.
 
 The sensor's droop warning is valid 150 ps after the clock edge of cycle w. It is combined with a registered rotating pair pointer at the last gate of each bank's grant, so the grants of cycle w are already limited to two banks and ``iss_valid`` shows at most two micro-ops from cycle w+2.
 
@@ -70,16 +74,16 @@ Units
      - Job
    * - ``dispatch_buffer``
      - ``u_dispatch_buffer``
-     - holds two groups behind the rename link and drives the registered ``disp_ready``, which is high while a whole group fits
+     - holds two groups behind the rename link, marks the adjacent pairs of a group that would fuse as it is taken, and drives the registered ``disp_ready``, which is high while a whole group fits
    * - ``fusion``
      - ``u_fusion``
-     - merges an inserted select with its producer in the same group into one entry
+     - merges each marked pair whose two halves are still waiting into one entry
    * - ``steering``
      - ``u_steering``
      - places at most one micro-op on each bank per cycle, branch and multiply first on banks 0 and 3, then ALU micro-ops in program order on the ALU banks left, and address micro-ops on banks 4 and 5
    * - ``dispatch_compare``
      - ``u_dispatch_compare``
-     - compares the new sources against the resident destination tags and the older micro-ops of the same cycle, and gives the two matrix vectors of each new entry
+     - compares the new sources against the resident destination tags and the older micro-ops of the same cycle, builds a same-group producer's column from its placement, and gives the two matrix vectors of each new entry
    * - ``flags_table``
      - ``u_flags_table``
      - keeps a resolved bit and NZCV for each of the 32 flags tags and looks up the predicates of the new entries
@@ -120,7 +124,7 @@ Units
 Memories
 --------
 
-Each bank reads its payload from three ``fakeregfile_32x46`` macros of the kit, 18 in all, each behind ``payload_ram``. Three macros of 46 bits give exactly the 138 bits of the payload. Only the first ``ENTRIES`` rows are used. A row is always written at least one cycle before it can be read, so a write and a read of one row never meet.
+Each bank reads its payload from three ``fakeregfile_32x46`` macros of the kit, 18 in all, each behind ``payload_ram``. Three macros of 46 bits give exactly the 138 bits of the payload. Only rows 0 to 5 are used. A row is always written at least one cycle before it can be read, so a write and a read of one row never meet.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +149,7 @@ Because the kit has no slow or fast view of the macro, sign-off derates these in
 Sensor
 ------
 
-The sensor ``u_sensor`` is about 10 x 8 um, rounded up to the site and row grid. Its pins and supplies are on M5, and its body blocks M1 to M4. It is clocked by ``core_clk``, and its outputs are valid 150 ps after its clock pin at every corner. It must sit within 20 um of the center of the wakeup matrices, with a 2 um halo that holds no cells. No signal below M5 may cross it or its halo. The trim and the temperature readout go through the register ring.
+The sensor ``u_sensor`` is about 10 x 8 um, rounded up to the site and row grid. Its pins and supplies are on M5, and its body blocks M1 to M4. It is clocked by ``core_clk``, and its outputs are valid 150 ps after its clock pin at every corner. It must sit within 20 um of the center of the wakeup matrices, with a 2 um halo that holds no cells. The floorplan places it there as described below. No signal below M5 may cross it or its halo. The trim and the temperature readout go through the register ring.
 
 Clocks and resets
 -----------------
@@ -194,30 +198,40 @@ Modes and scan
      - 1, 1
      - 40% of 10 ns
 
-Scan is full. After the floorplan, a database script of the project replaces every flip-flop outside the reset synchronizers with an SDFH scan cell, and after global placement the chains are stitched in placement order. There are 15 chains in the ``core_clk`` domain and one in the ``ring_clk`` domain, which gives about 600 flip-flops on each core chain. No chain mixes clocks, and none ends on the first stage of a synchronizer. In ``shift``, ``test_mode`` bypasses the reset synchronizers and the clock gates' SE pins follow ``scan_en``. Clock gates are inferred for the dispatch buffer, the payload macro clocks, the issue registers, the fill data and the ring registers.
+Scan is full. After the floorplan, a database script of the project replaces every flip-flop outside the reset synchronizers with an SDFH scan cell, and after global placement the chains are stitched in placement order. There are 15 chains in the ``core_clk`` domain and one short chain in the ``ring_clk`` domain. With the 6,485 flip-flops of the first synthesis this gives about 430 on each core chain. No chain mixes clocks, and none ends on the first stage of a synchronizer. In ``shift``, ``test_mode`` bypasses the reset synchronizers and the clock gates' SE pins follow ``scan_en``. Clock gates are inferred for the dispatch buffer, the payload macro clocks, the issue registers, the fill data and the ring registers.
 
 Floorplan
 ---------
 
-The outline is a rectangle of 1.6:1 whose long edges face rename (north) and the register file (south). The core is sized at a starting utilization of 48% of standard cells, macros and sensor from the first synthesis. The bands below run from north to south.
+The outline is a rectangle of 1.6:1 whose long edges face rename (north) and the register file (south). The floorplan stage sizes the core from the synthesized netlist, so that the standard cells, counted with each flip-flop at the size of its scan cell, the macros and the sensor fill 48% of it. The die keeps the aspect ratio with a margin of 2.16 um on every side, and the core is a whole number of rows tall and at least as wide as the macro row. These values are ``target_utilization``, ``aspect_ratio`` and ``core_margin`` in ``flow/settings.tcl``, and the derivation for the first synthesis is given in `Area and outline`_. The bands below run from north to south. Their heights are also set in ``flow/settings.tcl``, and the bank band takes the height that is left.
 
 .. list-table::
    :header-rows: 1
 
    * - Band
+     - Height
      - Contents
    * - dispatch
+     - 21.60 um below the north core edge
      - ``disp_*`` pins, dispatch buffer, fusion, steering, dispatch compare with the resident destination tag registers that it reads, flags table
    * - fill
+     - 19.44 um below the dispatch band
      - the fill bus from west to east on M4 and M6, with ``fill_stage`` at mid-width so that each half has half a period
    * - banks
-     - the six banks side by side with bank 0 in the west, each above its own macros. The sensor is placed at the center of the band with its halo and an M1 to M4 routing blockage. The flags-result and load-completion registers sit just south of the sensor
+     - the rest
+     - the six banks side by side with bank 0 in the west, each above its own macros, and the sensor with its halo and an M1 to M4 routing blockage
    * - macros
-     - 18 macros along the south edge, three under each bank, each facing a pin channel at least 3 um wide
+     - 8.64 um to 29.70 um above the south core edge
+     - 18 macros in one row 10.80 um above the south core edge, three under each bank, each facing a pin channel at least 3 um wide on its west
    * - issue
-     - the issue registers and ``iss_*`` pins of each bank under that bank, and the ``flag_*`` and ``ldc_*`` pins at mid-width, routed north through the channel between banks 2 and 3
+     - the lowest 8.64 um
+     - the issue registers and ``iss_*`` pins of each bank under that bank, and the ``flag_*`` and ``ldc_*`` pins in a 12 um window at mid-width, between the pins of banks 2 and 3
 
-Grant columns run from west to east through all six banks, and those that pass the sensor cross it on M5 or above, because M1 to M4 are blocked over it and its halo. The W-stage wires from the dispatch band to the banks cross the fill band on the vertical layers M5 and M7, which the fill bus leaves free. ``fill_out_*`` leaves the east edge at the height at which ``fill_in_*`` enters the west edge. ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``scan_*`` and ``test_mode`` are on the east edge. The pin sides are listed in `Integration notes <integration.rst>`_.
+The sensor is placed near the center of the wakeup matrices as placement finds them, not at a fixed point. The macro stage first runs a quick global placement with the macros fixed and the sensor at the center of the bank band. It takes the mean position of the matrix registers (``vec_a_q`` and ``vec_b_q`` of every bank, 2,592 flip-flops) and unplaces the cells again. The sensor's center is then moved to the nearest point of the power lattice, which is the center of an M9 strap pair (every 20 um across) on a row of feed points (every 20 um up) that keeps the sensor and its halo inside the bank band. When the nearest row fits inside the band, this leaves the sensor at most about 15 um from the matrix center, within the 20 um limit. Last, the sensor is snapped to the site grid and moved east by at most eight sites until its first M5 pin lies on an M5 track. The floorplan check measures the distance from the sensor to the center of the placed matrix registers against the 20 um limit. The position that the flow reached is recorded in ``runs/``.
+
+The flags-result and load-completion registers are not fenced, so their place is left to placement. The placed wakeup-select paths in ``runs/`` include the paths from these registers.
+
+Grant columns run from west to east through all six banks, and those that pass the sensor cross it on M5 or above, because M1 to M4 are blocked over it and its halo. The W-stage wires from the dispatch band to the banks cross the fill band on the vertical layers M5 and M7, which the fill bus leaves free. ``fill_in_*`` enters the west edge and ``fill_out_*`` leaves the east edge at the same heights, both within the fill band. ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``scan_*`` and ``test_mode`` are on the east edge beside the bank band. Pins on the north and south edges use M5 and M7, and pins on the east and west edges use M4 and M6. The pin sides are listed in `Integration notes <integration.rst>`_.
 
 Signals route on M2 to M7. M8 and M9 carry power only.
 
@@ -243,38 +257,40 @@ The macro band draws over half the current of the block in a strip 17 um tall, w
 Sizes and margins
 -----------------
 
-The figures in this section are hand estimates made before synthesis. The first synthesis replaces the cell and flop counts, and the placed runs replace the timing, power and IR figures. You will find the measured values in ``runs/``.
+The plan started from ``ENTRIES`` = 8 and a hand estimate of about 50,000 cells at that size. The first synthesis (``flow/1_synth.tcl``, LVT at SS) was then run at 6, 7 and 8 entries per bank, and 6 came nearest the planned cell count. The cell and flip-flop figures below are the hand estimate re-derived for 6, next to the measured synthesis figures. Timing, power and IR drop are still hand estimates, and the placed and routed runs replace them. You will find every measured value in ``runs/``.
 
 Cells and flip-flops
 ~~~~~~~~~~~~~~~~~~~~
 
+The cells of each part are the planned estimate scaled by the part's size at 6 entries, and parts whose size does not depend on ``ENTRIES`` keep the planned figure.
+
 .. list-table::
    :header-rows: 1
 
-   * - Part (``ENTRIES`` = 8)
+   * - Part (``ENTRIES`` = 6)
      - Flip-flops
      - Cells
      - Basis
    * - dependency matrix
-     - 4,608
-     - 14,000
-     - 48 rows x 48 columns x 2 sides
+     - 2,592
+     - 7,900
+     - 36 rows x 36 columns x 2 sides
    * - dispatch compare
      - 
-     - 6,500
-     - 4 micro-ops x 3 sources x 48 tags, 576 comparators of 8 bits
+     - 4,900
+     - 4 micro-ops x 3 sources x 36 tags, 432 comparators of 8 bits, and 18 against the older micro-ops of the group. The third comparator of each micro-op is shared between source 3 and side B, because a micro-op with a side B never waits on a third side A source
    * - entry state, destination tags, predicates
-     - 1,400
-     - 3,500
-     - about 29 bits for each of 48 entries
+     - 1,050
+     - 2,600
+     - about 29 bits for each of 36 entries
    * - age matrices and selects
-     - 384
-     - 2,000
-     - 6 banks x 8 x 8
+     - 180
+     - 1,100
+     - 6 banks x 6 x 6 = 216 bits, of which the 36 on the diagonals are constant
    * - dispatch buffer
-     - 1,288
+     - 1,296
      - 1,500
-     - 2 groups x 4 slots x 160 bits, and 8 valid bits
+     - 2 groups x 4 slots x 160 bits, 8 waiting bits, 6 pair marks, the ready and head bits
    * - steering and payload write multiplexers
      - 
      - 3,500
@@ -292,12 +308,34 @@ Cells and flip-flops
      - 7,000
      - 
    * - total
-     - 9,250
-     - 40,400
-     - about 50,000 cells with the flip-flops
+     - about 6,700
+     - 30,900
+     - about 37,600 cells with the flip-flops
+
+The synthesis figures are recorded in ``runs/``. Their cell count includes the 18 macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ENTRIES``
+     - Hand estimate, cells with flip-flops
+     - Synthesis, cells
+     - Synthesis, flip-flops
+   * - 6
+     - about 37,600
+     - 46,443
+     - 6,485
+   * - 8
+     - about 49,650, the planned starting point
+     - 65,563
+     - 8,988
+
+The hand estimate is within about 3% on the flip-flops but short on logic by about 9,000 cells at 6 and 16,000 at 8. The floorplan is therefore sized from the synthesized netlist rather than from the estimate.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
+
+The synthesis report gives 7,274 um2 of cell area at 6 entries. This counts the macros at the area of their Liberty view and the flip-flops before scan replacement, so the floorplan stage works from the footprints instead.
 
 .. list-table::
    :header-rows: 1
@@ -305,48 +343,54 @@ Area and outline
    * - Part
      - Arithmetic
      - Area
-   * - scan flip-flops
-     - 9,250 x 0.36 um2 (SDFHx1 is 1.35 x 0.27 um)
-     - 3,330 um2
-   * - logic
-     - 40,400 x 0.1 um2
-     - 4,040 um2
+   * - standard cells at synthesis
+     - 7,274 um2 less 18 x 82.4 um2 for the macros' Liberty area
+     - 5,790 um2
+   * - scan replacement
+     - 6,485 x 0.073 um2 (SDFHx1 at 1.35 x 0.27 um replaces DFFHQNx1 at 1.08 x 0.27 um)
+     - 473 um2
    * - payload macros
      - 18 x 6.08 x 16.8 um
-     - 1,838 um2
+     - 1,839 um2
    * - sensor
-     - 10 x 8 um
-     - 80 um2
+     - 10.044 x 8.1 um, its LEF size on the site and row grid
+     - 81 um2
    * - total
      - 
-     - about 9,300 um2
+     - about 8,180 um2
 
-At 48% this needs a core of about 19,400 um2. At 1.6:1 the height is the square root of 19,400 / 1.6, about 110 um, and the width is about 176 um.
+At the 48% of ``target_utilization`` this needs a core of about 17,050 um2. The die has the ``aspect_ratio`` of 1.6 with a ``core_margin`` of 2.16 um on every side, so the core comes out about 167 um wide and 103 um (380 rows) tall. The floorplan stage repeats this sum for every new netlist and prints the core that it makes, and ``runs/`` records it. At this height the dispatch, fill, macro and issue bands take 70.7 um, which leaves about 32 um for the bank band. The sensor with its halo is 12.1 um tall.
 
-The macros fit the south edge. Three macros with their 3 um pin channels take 3 x (6.08 + 3) = 27.2 um under a bank that is 176 / 6 = 29.3 um wide, and all 18 take 163 um of the 176 um edge. The grant column runs from the middle of bank 0 to the middle of bank 5, about 5 x 29.3 = 147 um.
+The macros fit the south edge. A macro and its 3 um pin channel take 9.126 um, rounded up to whole sites of 0.054 um. Three take 27.4 um under a bank that is about 167 / 6 = 27.8 um wide, and all 18 take 164.3 um. The floorplan stage never makes the core narrower than this macro row. The grant column runs from the middle of bank 0 to the middle of bank 5, about 5 x 27.8 = 139 um.
 
 Timing
 ~~~~~~
 
 The period of 1,111 ps loses 33 ps to setup uncertainty, about 50 ps to the 5% OCV derate on a path of about 1,000 ps, and about 25 ps that is allowed for clock skew. This leaves about 1,000 ps for logic and wire on a path between two registers. Hold is checked at SS and at FF (0.77 V, 0 C) with 8 ps of uncertainty.
 
+The path estimates were made for the plan at 8 entries and have not been redone by hand for 6. The placed runs in ``runs/`` replace them.
+
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Estimate
+     - Estimate at 8 entries
      - Left of about 1,000 ps
-   * - wakeup-select loop (grant register, about 145 um of column wire, column clear, a 48-bit reduction for each side, live side and ready, age select, encode, read address setup of 55 ps derated)
+     - At 6 entries
+   * - wakeup-select loop (grant register, column wire across the banks, column clear, a reduction for each side, live side and ready, age select, encode, read address setup of 55 ps derated)
      - 760 ps
      - 240 ps
+     - shorter, with 36-bit instead of 48-bit reductions, a 6-entry instead of an 8-entry age select, and about 139 um instead of 145 um of column wire
    * - W stage, with the payloads and vectors travelling ahead of the steering select
      - 750 ps
      - 250 ps
+     - shorter, with the pair marks made in D and a same-group producer's column built from its placement one-hot
    * - R stage, payload read of 240 ps derated and the wire to the issue register below the macros
      - 240 ps for the read
      - 760 ps for the wire and setup
+     - unchanged
 
-A load completion, decoded and registered beside the banks, enters the same loop as a grant. With a decode of the grant index the loop would take about 850 ps, and completions registered at the south edge would add about 150 ps more. The droop warning starts 150 ps after the clock and has at most half the block's width to travel to a bank's grant gate, which is a shorter path than the loop.
+A load completion, decoded before its register, enters the same loop as a grant. With a decode of the grant index the loop would take about 850 ps at 8 entries, and completions registered at the south edge would add about 150 ps more. The droop warning starts 150 ps after the clock and has at most half the block's width to travel to a bank's grant gate, which is a shorter path than the loop.
 
 The port budgets leave the rest of the period to the path inside the block. Uncertainty and OCV come off this figure as they do for a path between registers.
 
@@ -364,7 +408,7 @@ The port budgets leave the rest of the period to the path inside the block. Unce
    * - ``flag_*``, ``ldc_*``
      - 555 ps input
      - 1,111 - 555 = 556 ps
-     - pin at mid-width, north through the channel between banks 2 and 3, completion decode, register south of the sensor
+     - pin at mid-width on the south edge, completion decode, register
    * - ``iss_*``
      - 445 ps output
      - 1,111 - 445 = 666 ps
@@ -372,11 +416,11 @@ The port budgets leave the rest of the period to the path inside the block. Unce
    * - ``fill_in_*``
      - 50% input
      - 555 ps
-     - west pin to ``fill_stage`` at mid-width, about 88 um
+     - west pin to ``fill_stage`` at mid-width, about 85 um
    * - ``fill_out_*``
      - 50% output
      - 555 ps
-     - ``fill_stage`` to the east pin, about 88 um
+     - ``fill_stage`` to the east pin, about 85 um
    * - ``disp_ready`` and the other ports
      - 50% input or output
      - 555 ps
@@ -433,7 +477,7 @@ Power
    * - total
      - about 66 mW, about 95 mA at 0.7 V
 
-Across the 96 cores the issue schedulers draw about 6.4 W. The macro and sensor figures are fixed values that sign-off adds to each instance.
+The logic figure is the planned hand estimate, made at 8 entries. Across the 96 cores the issue schedulers draw about 6.4 W. The macro and sensor figures are fixed values that sign-off adds to each instance.
 
 IR drop
 ~~~~~~~
@@ -457,7 +501,7 @@ The sensor draws 0.4 mW, about 0.57 mA. A stack of single cuts from M8 down to M
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
-LVT is the main flavour and is not restricted. SLVT is used only where timing needs it, on at most 28% of the cells (about 14,000 of 50,000), because its leakage is paid in all 96 cores.
+LVT is the main flavour and is not restricted. SLVT is used only where timing needs it, on at most 28% of the cells (about 13,000 of the 46,443 of the first synthesis), because its leakage is paid in all 96 cores.
 
 References
 ----------

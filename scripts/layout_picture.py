@@ -31,7 +31,7 @@ view.max_hier()
 
 # Metal layers by their GDS numbers in the platform's map
 colours = {
-    12: 0xb8c4d6, 14: 0x9fb3d1, 16: 0x7d9cc9, 18: 0x5f86c0,
+    12: 0xc0c0c0, 16: 0x7d9cc9, 18: 0x5f86c0,
     20: 0xe0a050, 22: 0xd07840, 24: 0xb85030, 26: 0x70a040, 28: 0x508030,
 }
 iterator = view.begin_layers()
@@ -42,7 +42,7 @@ while not iterator.at_end():
     if layer in colours and datatype == 0:
         properties.fill_color = colours[layer]
         properties.frame_color = colours[layer]
-        properties.dither_pattern = 0 if layer >= 24 else 2
+        properties.dither_pattern = 0 if layer >= 24 else (9 if layer == 12 else 2)
         properties.visible = True
     else:
         properties.visible = False

@@ -1,0 +1,74 @@
+Runs
+====
+
+Every run below was made with ``make place`` (or its first stages) on this machine, at SS with 5% OCV and 33 ps setup uncertainty, hold at FF with 8 ps, and ideal clocks. Placement parasitics are estimates from the placed wire lengths, so no run has been routed, and overflow and DRC counts do not apply yet. Records of the runs that decided something are linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Record
+   * - 1
+     - first full RTL, ENTRIES 6, 7 and 8
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 46,443 at 6
+     - 7,274
+     - `01 <01_entries_sizing.rst>`_
+   * - 2
+     - ENTRIES 8, first flow
+     - detailed placement
+     - -98.1
+     - -388,433
+     - 4.4
+     - n/a
+     - n/a
+     - 76,152
+     - 9,977
+     - `02 <02_placement.rst>`_
+   * - 3
+     - ENTRIES 6, first flow
+     - detailed placement
+     - -65.6
+     - -102,615
+     - 4.1
+     - n/a
+     - n/a
+     - 54,190
+     - 7,179
+     - `02 <02_placement.rst>`_
+   * - 4
+     - RTL of commit ca9e504, flow of commit d978a84
+     - detailed placement
+     - -18.1
+     - -659.5
+     - 4.3
+     - n/a
+     - n/a
+     - 54,062
+     - 7,142
+     - `02 <02_placement.rst>`_
+   * - 5
+     - commit d978a84 (W stage shortened in the RTL)
+     - detailed placement
+     - -0.1
+     - -0.1
+     - 4.5
+     - n/a
+     - n/a
+     - 56,412
+     - 7,405
+     - `02 <02_placement.rst>`_
