@@ -2040,7 +2040,7 @@ module tb_issue_scheduler;
     return u;
   endfunction
 
-  // Helpers of the test programs
+  // Common tasks of the test programs
   task automatic wait_background();
     while (!background_done) begin
       @(posedge ring_clk);

@@ -1,4 +1,4 @@
-// Dispatch unit bench helpers
+// Dispatch unit bench package
 
 package unit_dispatch_pkg;
   import iq_pkg::*;
