@@ -46,7 +46,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 ## Use
 
-The test command is `make ci`. It runs the model's tests and case check, the unit benches, `signoff run --only lock,design,bench,mutants`, the flow through global placement and scan stitching, the floorplan check with its bad case, and `signoff run --early` on the placed database, and ends with a line of passed and failed steps. On a fresh clone of commit d978a84 all ten steps passed in 34 minutes, with the early sign-off at SIGNOFF PARTIAL (lock, placement, sdc, constrained and exceptions passed).
+The test command is `make ci`. It runs the model's tests and case check, the unit benches, `signoff run --only lock,design,bench,mutants`, the flow through global placement and scan stitching, the floorplan check with its bad case, and `signoff run --early` on the placed database, and ends with a line of passed and failed steps. On a fresh clone of commit d978a84 all ten steps passed in 34 minutes, with the early sign-off at SIGNOFF PARTIAL (placement, sdc, constrained and exceptions passed; that clone had no locked limits beside it, so lock was not applicable there).
 
 | Command | Result |
 | --- | --- |
