@@ -7,7 +7,6 @@ read_constraints
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
-set reports $build/reports
 
 # Buffer every port but the clocks
 # buffer_ports skips inputs under case analysis, so those get a buffer of
@@ -41,55 +40,8 @@ repair_timing -setup -repair_tns $repair_tns_percent
 detailed_placement
 check_placement -verbose
 
-# Report timing
+# Report timing, cells and area
 estimate_parasitics -placement
-set wns [sta::worst_slack -max -corner slow]
-set tns [sta::total_negative_slack -max -corner slow]
-set hold [sta::worst_slack -min -corner fast]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count]}]
-report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack \
-  -fields {slew cap fanout} -format full_clock_expanded > $reports/9_place_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack \
-  -fields {slew cap fanout} -format full_clock_expanded > $reports/9_place_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_place_electrical.rpt
-
-# Count cells and the SLVT share
-set cells 0
-set slvt 0
-set area 0.0
-set macro_area 0.0
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    continue
-  }
-  incr cells
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
-  }
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-set core [$block getCoreArea]
-set utilization [expr {100.0 * ($area + $macro_area) * $dbu * $dbu / ([$core dx] * double([$core dy]))}]
-report_design_area
-report_cell_usage -file $reports/9_place_cells.rpt
-
-set summary [open $reports/9_place.rpt w]
-foreach {label value} [list \
-  "setup WNS at slow (ps)" [format %.1f $wns] \
-  "setup TNS at slow (ps)" [format %.1f $tns] \
-  "hold WNS at fast (ps)" [format %.1f $hold] \
-  "slew, capacitance and fanout violations" $electrical \
-  "cells" $cells \
-  "cell area (um2)" [format %.1f $area] \
-  "utilization with macros (%)" [format %.1f $utilization] \
-  "SLVT cells" [format "%d (%.1f%%)" $slvt [expr {100.0 * $slvt / $cells}]]] {
-  puts "flow: $label: $value"
-  puts $summary "$label: $value"
-}
-close $summary
+report_stage 9_place
 
 save_stage 9_place

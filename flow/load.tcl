@@ -30,12 +30,73 @@ proc save_stage {name} {
   puts "flow: wrote $build/$name.odb"
 }
 
+# Report timing, cells and area of a stage
+# Parasitics must be set or estimated before this is called.
+proc report_stage {name} {
+  global build
+  set reports $build/reports
+  set block [ord::get_db_block]
+  set wns [sta::worst_slack -max -corner slow]
+  set tns [sta::total_negative_slack -max -corner slow]
+  set hold [sta::worst_slack -min -corner fast]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack \
+    -fields {slew cap fanout} -format full_clock_expanded > $reports/${name}_setup.rpt
+  report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack \
+    -fields {slew cap fanout} -format full_clock_expanded > $reports/${name}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical.rpt
+
+  # Count cells and the SLVT share
+  set cells 0
+  set slvt 0
+  set area 0.0
+  set macro_area 0.0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      continue
+    }
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set core [$block getCoreArea]
+  set utilization [expr {100.0 * ($area + $macro_area) * $dbu * $dbu / ([$core dx] * double([$core dy]))}]
+  report_cell_usage -file $reports/${name}_cells.rpt
+
+  set summary [open $reports/$name.rpt w]
+  foreach {label value} [list \
+    "setup WNS at slow (ps)" [format %.1f $wns] \
+    "setup TNS at slow (ps)" [format %.1f $tns] \
+    "hold WNS at fast (ps)" [format %.1f $hold] \
+    "slew, capacitance and fanout violations" $electrical \
+    "cells" $cells \
+    "cell area (um2)" [format %.1f $area] \
+    "utilization with macros (%)" [format %.1f $utilization] \
+    "SLVT cells" [format "%d (%.1f%%)" $slvt [expr {100.0 * $slvt / $cells}]]] {
+    puts "flow: $label: $value"
+    puts $summary "$label: $value"
+  }
+  close $summary
+}
+
 # Read the flow's constraints
 # A warning while reading them means that a name matched nothing, so it
 # stops the stage. The flow times the functional mode, whose hold checks on
 # the scan inputs also cover the shift paths.
 proc read_constraints {} {
   global flow_sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    puts "flow: clocks are propagated"
+  }
   utl::teeStringBegin
   read_sdc $flow_sdc
   set log [utl::teeStringEnd]

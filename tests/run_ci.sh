@@ -37,8 +37,8 @@ step unit_wrappers_ring_faults bash tests/unit/run.sh --broken
 step unit_bank bash tests/unit/bank/run.sh
 step unit_dispatch python3 tests/unit/dispatch/run_unit.py
 
-# Sign-off: lock, design, bench and mutants
-step signoff_function signoff run signoff/issue_scheduler.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+# Sign-off: lock, design, bench, mutants and coverage
+step signoff_function signoff run signoff/issue_scheduler.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 # Flow through global placement and scan stitching, and the floorplan check
 step flow make ci-flow

@@ -1,0 +1,56 @@
+# Clock tree and repair
+
+source flow/load.tcl
+source flow/settings_route.tcl
+open_stage 9_place
+set_parasitics
+read_constraints
+set_dont_use $dont_use
+
+# Build both trees
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -balance_levels
+repair_clock_nets
+detailed_placement
+check_placement -verbose
+
+# Read the constraints again with the tree
+# The port budgets now refer to the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew > $build/reports/10_cts_skew.rpt
+
+# Report the macro and sensor clock pins against the registers
+# The latest arrival is the slow corner's and the earliest the fast one's.
+set latency [open $build/reports/10_cts_latency.rpt w]
+set slow_mean [mean_clock_arrival core_clk slow]
+set fast_mean [mean_clock_arrival core_clk fast]
+puts $latency "core_clk register mean: slow [format %.1f $slow_mean] ps, fast [format %.1f $fast_mean] ps"
+puts $latency "pin, arrival less the mean at slow and at fast (ps)"
+foreach pin [get_pins -hierarchical {*u_macro/rclk *u_macro/wclk u_sensor/clk}] {
+  set late [expr {[get_property $pin arrival_max_rise] - $slow_mean}]
+  set early [expr {[get_property $pin arrival_min_rise] - $fast_mean}]
+  puts $latency "[get_full_name $pin] [format %.1f $late] [format %.1f $early]"
+}
+close $latency
+
+# Repair setup at the slow corner
+repair_timing -setup -repair_tns $repair_tns_percent
+detailed_placement
+
+# Repair hold at the fast corner, scan paths included
+# The functional constraints hold scan_en at 0, which hides the chains' short
+# paths, so it is released for the hold repair and held again after.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+check_placement -verbose
+
+# Report timing, cells and area
+estimate_parasitics -placement
+report_stage 10_cts
+
+save_stage 10_cts
