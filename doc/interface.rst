@@ -339,7 +339,7 @@ Fill bus
 Register ring
 -------------
 
-A ring packet is one ``ring_clk`` cycle with ``valid`` high. A request has ``ack`` 0, a ``write`` bit, a 12-bit address and 32 bits of write data. This node answers addresses ``0x300`` to ``0x3FF`` and forwards every other packet, and every response (``ack`` 1), unchanged and one ``ring_clk`` cycle later. A request to this node is taken off the ring and answered by one response packet with ``ack`` 1, the request's address, the read data (0 for a write), and ``write`` 1 when the access failed or 0 when it succeeded. The response leaves a few ``ring_clk`` cycles after the request, because the registers behind it are in the core domain.
+A ring packet is one ``ring_clk`` cycle with ``valid`` high. The other fields of ``ring_out`` have no meaning while ``ring_out_valid`` is low, and they are unknown after a reset until the first packet leaves, because their register is loaded only with a packet. A request has ``ack`` 0, a ``write`` bit, a 12-bit address and 32 bits of write data. This node answers addresses ``0x300`` to ``0x3FF`` and forwards every other packet, and every response (``ack`` 1), unchanged and one ``ring_clk`` cycle later. A request to this node is taken off the ring and answered by one response packet with ``ack`` 1, the request's address, the read data (0 for a write), and ``write`` 1 when the access failed or 0 when it succeeded. The response leaves a few ``ring_clk`` cycles after the request, because the registers behind it are in the core domain.
 
 The ring master keeps one packet outstanding and waits for it to return before it sends the next, so a forwarded packet never meets a response of this node. An address whose two low bits are not zero fails. The crossing to the core domain needs ``core_clk`` at least as fast as ``ring_clk``, which holds in both modes.
 
