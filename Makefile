@@ -16,14 +16,21 @@ export RTL_FILES
 
 SETTINGS := flow/settings.tcl
 LOAD := flow/load.tcl $(SETTINGS)
+LOAD_ROUTE := $(LOAD) flow/settings_route.tcl
 SDC := constraints/func.sdc constraints/shift.sdc
 SENSOR_VIEWS := views/droop_sensor.lef views/droop_sensor_ss.lib views/droop_sensor_ff.lib
 STAMP = $(PYTHON) flow/stamp.py
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+TECH_LEF = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef
+CELL_LEFS = $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS = $(PLATFORM_LEF)/fakeregfile_32x46.lef views/droop_sensor.lef
+PYTHON_EXE ?= python3
 OPENROAD_STAGE = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log $(BUILD)/logs/$(1).log flow/$(1).tcl
 
 .DELETE_ON_ERROR:
-.PHONY: picture all synth floorplan macros pdn taps scan gpl stitch place \
-	ci ci-flow check-floorplan check-floorplan-bad early signoff-ci clean FORCE
+.PHONY: picture all synth floorplan macros pdn taps scan gpl stitch place cts grt route eco final gds views \
+	ci ci-flow check-floorplan check-floorplan-bad early signoff signoff-ci check-slvt check-sensor report-clock \
+	check-ir-sensor check-throttle check-scripts-bad scan-sim reset-x clean FORCE
 
 all: place
 
@@ -37,6 +44,12 @@ scan: $(BUILD)/6_scan.odb
 gpl: $(BUILD)/7_gpl.odb
 stitch: $(BUILD)/8_stitch.odb
 place: $(BUILD)/9_place.odb
+cts: $(BUILD)/10_cts.odb
+grt: $(BUILD)/11_grt.odb
+route: $(BUILD)/12_route.odb
+eco: $(BUILD)/13_eco.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 $(BUILD)/logs $(BUILD)/reports:
 	mkdir -p $@
@@ -96,6 +109,89 @@ $(BUILD)/9_place.inputs: $(BUILD)/8_stitch.odb FORCE
 $(BUILD)/9_place.odb: $(BUILD)/9_place.inputs
 	$(call OPENROAD_STAGE,9_place)
 
+$(BUILD)/10_cts.inputs: $(BUILD)/9_place.odb FORCE
+	@$(STAMP) $@ flow/10_cts.tcl $(LOAD_ROUTE) $(SDC) $(SENSOR_VIEWS) $<
+
+$(BUILD)/10_cts.odb: $(BUILD)/10_cts.inputs
+	$(call OPENROAD_STAGE,10_cts)
+
+$(BUILD)/11_grt.inputs: $(BUILD)/10_cts.odb FORCE
+	@$(STAMP) $@ flow/11_grt.tcl $(LOAD_ROUTE) $(SDC) $(SENSOR_VIEWS) $<
+
+$(BUILD)/11_grt.odb: $(BUILD)/11_grt.inputs
+	$(call OPENROAD_STAGE,11_grt)
+
+$(BUILD)/12_route.inputs: $(BUILD)/11_grt.odb FORCE
+	@$(STAMP) $@ flow/12_route.tcl $(LOAD_ROUTE) $<
+
+$(BUILD)/12_route.odb: $(BUILD)/12_route.inputs
+	$(call OPENROAD_STAGE,12_route)
+
+$(BUILD)/13_eco.inputs: $(BUILD)/12_route.odb FORCE
+	@$(STAMP) $@ flow/13_eco.tcl $(LOAD_ROUTE) $(SDC) $(SENSOR_VIEWS) $<
+
+$(BUILD)/13_eco.odb: $(BUILD)/13_eco.inputs
+	$(call OPENROAD_STAGE,13_eco)
+
+$(BUILD)/final.inputs: $(BUILD)/13_eco.odb FORCE
+	@$(STAMP) $@ flow/14_final.tcl $(LOAD_ROUTE) $(SDC) $(SENSOR_VIEWS) $<
+
+$(BUILD)/final.odb: $(BUILD)/final.inputs
+	$(call OPENROAD_STAGE,14_final)
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+# Stream the GDS with the kit's layer map
+# The layer map is part of the kit's KLayout technology, whose LEF paths
+# count from the DEF's folder. The payload macro and the sensor have no
+# layout, so their cells stay empty.
+KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+GDS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+CELL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD)/klayout.lyt: $(KLAYOUT_TECH)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(GDS_LEFS) --reference-dir $(BUILD)
+
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeregfile_32x46|droop_sensor' klayout -zz -rd design_name=issue_scheduler \
+		-rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/final_gds.log 2>&1 \
+		|| (tail -20 $(BUILD)/logs/final_gds.log; exit 1)
+	@grep -n "ERROR" $(BUILD)/logs/final_gds.log && exit 1 || echo "gds: wrote $@"
+
+# Hand-off views
+# Each Liberty view is written in a session with its corner alone.
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = ss tt ff
+
+$(VIEWS)/func_views.sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS)
+	grep -v "^set_driving_cell" $< > $@
+
+$(VIEWS)/issue_scheduler_%.lib: $(BUILD)/final.odb $(VIEWS)/func_views.sdc flow/views_timing.tcl
+	VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+		-log $(BUILD)/logs/views_$*.log flow/views_timing.tcl
+
+$(VIEWS)/issue_scheduler.lef: $(BUILD)/final.odb flow/views_abstract.tcl
+	@mkdir -p $(VIEWS)
+	$(OPENROAD) -no_init -no_splash -exit -log $(BUILD)/logs/views_abstract.log flow/views_abstract.tcl
+
+$(VIEWS)/issue_scheduler.v: $(BUILD)/final.v
+	cp $< $@
+$(VIEWS)/issue_scheduler.spef: $(BUILD)/final.odb
+	cp $(BUILD)/final.spef $@
+$(VIEWS)/issue_scheduler.gds: $(BUILD)/final.gds
+	cp $< $@
+$(VIEWS)/issue_scheduler_func.sdc $(VIEWS)/issue_scheduler_shift.sdc: $(VIEWS)/issue_scheduler_%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(addprefix $(VIEWS)/issue_scheduler, .gds .lef .v .spef _func.sdc _shift.sdc \
+	$(addsuffix .lib,$(addprefix _,$(VIEW_CORNERS))))
+
 # Floorplan and scan targets on the stitched placement
 CHECK_FLOORPLAN = $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py \
 	--scan $(BUILD)/6_scan.odb --placed $(BUILD)/8_stitch.odb --chains $(BUILD)/chains
@@ -116,8 +212,60 @@ ci-flow: gpl check-floorplan
 early: $(BUILD)/8_stitch.odb
 	$(SIGNOFF) run signoff/issue_scheduler.toml --early $(BUILD)/8_stitch.odb
 
+# Project's own checks on the final layout and sign-off's results
+# Sign-off writes the parasitics and the voltage files that these read.
+OPENROAD_PYTHON = $(OPENROAD) -python -no_splash -exit
+LAYOUT_DB ?= $(BUILD)/final.odb
+SIGNOFF_OUT ?= build/signoff/issue_scheduler
+SPEFS ?= --spef slow=$(SIGNOFF_OUT)/parasitics/SS.spef --spef fast=$(SIGNOFF_OUT)/parasitics/FF.spef
+
+check-slvt:
+	$(OPENROAD_PYTHON) scripts/check_slvt.py $(LAYOUT_DB)
+check-sensor:
+	$(OPENROAD_PYTHON) scripts/check_sensor.py $(LAYOUT_DB)
+report-clock:
+	$(OPENROAD_PYTHON) scripts/report_clock.py $(LAYOUT_DB) $(SPEFS)
+check-ir-sensor:
+	$(PYTHON) scripts/check_ir_sensor.py $(SIGNOFF_OUT)/ir
+check-throttle:
+	$(OPENROAD_PYTHON) scripts/throttle_timing.py $(LAYOUT_DB) $(SPEFS) --report $(SIGNOFF_OUT)/report.json
+
+# Scan shift through every chain of the final netlist
+scan-sim: $(BUILD)/final.v
+	$(PYTHON) scripts/scan_shift.py --netlist $< --chains $(BUILD)/chains --work $(BUILD)/scan_shift
+
+# Four-state reset on the RTL and the final netlist
+reset-x: $(BUILD)/final.v
+	$(PYTHON) scripts/reset_x.py --rtl --netlist $< --work $(BUILD)/reset_x
+
+# Bad inputs: each check must fail on its own, and this target passes only
+# when every one does
+BAD = build/bad
+BAD_DB = $(BUILD)/8_stitch.odb
+EXPECT_FAIL = bash scripts/expect_fail.sh
+
+check-scripts-bad: $(BAD_DB)
+	@mkdir -p $(BAD)
+	DATABASE=$(BAD_DB) BAD_DATABASE=$(BAD)/slvt.odb $(OPENROAD) -no_init -no_splash -exit tests/cases/slvt_bad_swap.tcl
+	$(EXPECT_FAIL) check_slvt $(OPENROAD_PYTHON) scripts/check_slvt.py $(BAD)/slvt.odb
+	DATABASE=$(BAD_DB) BAD_DATABASE=$(BAD)/sensor.odb $(OPENROAD) -no_init -no_splash -exit tests/cases/sensor_bad_halo.tcl
+	$(EXPECT_FAIL) check_sensor $(OPENROAD_PYTHON) scripts/check_sensor.py $(BAD)/sensor.odb
+	$(EXPECT_FAIL) check_sensor $(OPENROAD_PYTHON) scripts/check_sensor.py $(BAD_DB) --settings tests/cases/sensor_bad_settings.tcl
+	$(EXPECT_FAIL) report_clock $(OPENROAD_PYTHON) scripts/report_clock.py $(BAD_DB)
+	$(EXPECT_FAIL) check_ir_sensor $(PYTHON) scripts/check_ir_sensor.py tests/cases/ir_sensor_bad
+	$(EXPECT_FAIL) throttle_timing $(OPENROAD_PYTHON) scripts/throttle_timing.py $(BAD_DB) \
+		--report tests/cases/throttle_bad_report.json --sdc tests/cases/throttle_bad_late_warning.sdc
+	$(EXPECT_FAIL) scan_shift $(PYTHON) scripts/scan_shift.py --odb $(BAD_DB) --chains $(BUILD)/chains \
+		--work $(BAD)/scan_shift --break 3:200
+	$(EXPECT_FAIL) reset_x $(PYTHON) scripts/reset_x.py --rtl --no-reset --work $(BAD)/reset_x
+
+# Full sign-off: every stage to GDS and the views, the command, and the
+# project's own checks of the targets that the command does not measure
+signoff: gds views
+	bash scripts/run_signoff.sh
+
 signoff-ci:
-	$(SIGNOFF) run signoff/issue_scheduler.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/issue_scheduler.toml --only lock,design,bench,mutants,coverage
 
 # The test command: every check that CI runs, with a summary line
 ci:

@@ -503,6 +503,41 @@ Threshold voltage
 
 LVT is the main flavour and is not restricted. SLVT is used only where timing needs it, on at most 28% of the cells (about 13,000 of the 46,443 of the first synthesis), because its leakage is paid in all 96 cores.
 
+Sign-off and the project's checks
+---------------------------------
+
+``make signoff`` builds every stage from synthesis to the GDS and the hand-off views, runs the ``signoff`` command on ``signoff/issue_scheduler.toml`` in ``func`` and ``shift`` at SS, TT and FF, and then runs the project's own checks of the targets that the command does not measure. These read the final database and netlist and the command's parasitics, voltage files and bench figures, print every file they read and every item with its figure and limit, and end with their own PASS or FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make target
+     - Script
+     - Target
+   * - ``scan-sim``
+     - ``scripts/scan_shift.py``
+     - all-0, all-1, random, single-clock and 0011 patterns pass through all 16 chains at 100 MHz in Icarus, each ``scan_out`` showing its ``scan_in`` delayed by the chain's length and inverted when that length is odd
+   * - ``reset-x``
+     - ``scripts/reset_x.py``
+     - in a four-state Icarus run of the RTL and the final netlist, ``disp_ready``, ``iss_valid``, ``fill_out_ctrl`` and ``ring_out_valid`` are known from the first cycle of reset on, and the data outputs whenever their valid bit is high
+   * - ``check-slvt``
+     - ``scripts/check_slvt.py``
+     - SLVT cells at most 28% of the standard cells (taps, fill, macros and the sensor left out)
+   * - ``check-sensor``
+     - ``scripts/check_sensor.py``
+     - the sensor within 20 um of the matrix registers' centre, no cell in its 2 um halo, and no signal or clock wire or via on M1 to M4 over it or its halo
+   * - ``report-clock``
+     - ``scripts/report_clock.py``
+     - utilization against the 48% start, and insertion delay and skew of both clocks at SS and FF, macro and sensor clock pins listed apart
+   * - ``check-ir-sensor``
+     - ``scripts/check_ir_sensor.py``
+     - VDD drop plus VSS rise at the sensor's supply pins at most 7 mV (1%), and the worst drop of each rail at most 3%, from sign-off's voltage files
+   * - ``check-throttle``
+     - ``scripts/throttle_timing.py``
+     - setup and hold slack of every path from ``u_sensor/droop_warn`` not negative, with the bench's ``throttle_cycles`` at most 3
+
+``make check-scripts-bad`` runs each of these on a bad input (an SLVT swap, a wire in the halo, a sensor far from the matrices, a database without a tree, an edited voltage file, a late warning, a broken chain, no reset) and passes only when every one ends on its own FAIL.
+
 References
 ----------
 

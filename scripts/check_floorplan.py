@@ -42,16 +42,25 @@ def read_settings(path):
     tech = openroad.Tech()
     design = openroad.Design(tech)
     read_settings.keep = (tech, design)
-    design.evalTclString(f"source {{{path}}}")
+
+    # evalTclString returns an error's message as if it were a result
+    def evaluate(command):
+        status = design.evalTclString(f"catch {{{command}}} ::check_result")
+        result = design.evalTclString("set ::check_result")
+        if status != "0":
+            raise RuntimeError(f"{path}: {result}")
+        return result
+
+    evaluate(f"source {{{path}}}")
 
     def get(name):
-        return design.evalTclString(f"set {name}")
+        return evaluate(f"set {name}")
 
     def number(name):
         return float(get(name))
 
     def array(name):
-        words = design.evalTclString(
+        words = evaluate(
             f"concat {{*}}[lmap {{key value}} [array get {name}] {{concat $key $value}}]").split()
         return {words[i]: (words[i + 1], words[i + 2]) for i in range(0, len(words), 3)}
 

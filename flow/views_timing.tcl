@@ -1,0 +1,31 @@
+# Timing view at one corner
+
+source flow/settings.tcl
+source flow/settings_route.tcl
+set build $::env(BUILD)
+set corner $::env(VIEW_CORNER)
+set_thread_count [expr {min($thread_count, $::env(THREADS))}]
+
+# Read one corner alone
+# With several corners in one session every view takes the slow corner's
+# clock-to-output times, which would hide hold misses at the core's level.
+set corner_libs [dict create \
+  ss [concat [cell_libs LVT SS] [cell_libs SLVT SS] [list $macro_lib views/droop_sensor_ss.lib]] \
+  tt [concat [cell_libs LVT TT] [cell_libs SLVT TT] [list $macro_lib views/droop_sensor_tt.lib]] \
+  ff [concat [cell_libs LVT FF] [cell_libs SLVT FF] [list $macro_lib views/droop_sensor_ff.lib]]]
+foreach lib [dict get $corner_libs $corner] {
+  read_liberty $lib
+}
+read_db $build/final.odb
+read_spef $build/final.spef
+
+# Read the functional constraints without a driving cell
+# A driving cell on the clock port would be counted into every arc of the
+# model, and the core's own driver is added again where the block is used.
+set ::clock_tree_built 1
+read_sdc $build/views/func_views.sdc
+
+# Write the model
+write_timing_model -library_name issue_scheduler_$corner -cell_name issue_scheduler \
+  $build/views/issue_scheduler_$corner.lib
+puts "views: wrote $build/views/issue_scheduler_$corner.lib"
