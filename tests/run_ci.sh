@@ -47,6 +47,9 @@ step floorplan_bad_case make check-floorplan-bad
 # Sign-off's early checks on the placed database
 step signoff_early make early
 
+# The project's own checks, each on its bad input
+step checks_bad_inputs make check-scripts-bad
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
