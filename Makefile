@@ -128,13 +128,13 @@ $(BUILD)/12_route.odb: $(BUILD)/12_route.inputs
 	$(call OPENROAD_STAGE,12_route)
 
 $(BUILD)/13_eco.inputs: $(BUILD)/12_route.odb FORCE
-	@$(STAMP) $@ flow/13_eco.tcl $(LOAD_ROUTE) $(SDC) $(SENSOR_VIEWS) $<
+	@$(STAMP) $@ flow/13_eco.tcl flow/report_routed.tcl $(LOAD_ROUTE) $(SDC) $(SENSOR_VIEWS) $<
 
 $(BUILD)/13_eco.odb: $(BUILD)/13_eco.inputs
 	$(call OPENROAD_STAGE,13_eco)
 
-$(BUILD)/final.inputs: $(BUILD)/13_eco.odb FORCE
-	@$(STAMP) $@ flow/14_final.tcl $(LOAD_ROUTE) $(SDC) $(SENSOR_VIEWS) $<
+$(BUILD)/final.inputs: $(BUILD)/12_route.odb FORCE
+	@$(STAMP) $@ flow/14_final.tcl flow/report_routed.tcl $(LOAD_ROUTE) $(SDC) $(SENSOR_VIEWS) $<
 
 $(BUILD)/final.odb: $(BUILD)/final.inputs
 	$(call OPENROAD_STAGE,14_final)
@@ -180,10 +180,13 @@ $(VIEWS)/issue_scheduler.lef: $(BUILD)/final.odb flow/views_abstract.tcl
 	$(OPENROAD) -no_init -no_splash -exit -log $(BUILD)/logs/views_abstract.log flow/views_abstract.tcl
 
 $(VIEWS)/issue_scheduler.v: $(BUILD)/final.v
+	@mkdir -p $(VIEWS)
 	cp $< $@
 $(VIEWS)/issue_scheduler.spef: $(BUILD)/final.odb
+	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final.spef $@
 $(VIEWS)/issue_scheduler.gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
 	cp $< $@
 $(VIEWS)/issue_scheduler_func.sdc $(VIEWS)/issue_scheduler_shift.sdc: $(VIEWS)/issue_scheduler_%.sdc: constraints/%.sdc
 	@mkdir -p $(VIEWS)

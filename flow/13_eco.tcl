@@ -2,6 +2,7 @@
 
 source flow/load.tcl
 source flow/settings_route.tcl
+source flow/report_routed.tcl
 open_stage 12_route
 set_parasitics
 set_dont_use $dont_use
@@ -16,7 +17,7 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_constraints
-report_stage 13_eco_before
+report_routed_stage 13_eco_before
 
 # Note every cell's master and place
 set before [dict create]
@@ -24,27 +25,47 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair setup, then hold with the chains' short paths
-# Every failing endpoint is repaired here, since the changes are few.
+# Repair slew and capacitance, then setup, then hold with the chains' short paths
+# Every failing endpoint is repaired here, since the changes are few. New
+# nets are estimated from placement until they are routed.
 set eco_tns_percent 100
-global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns $eco_tns_percent
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 
-# Legalize only new and resized cells
-# Every other cell is locked, so that the routed wires around it stay valid.
+# Find the new and resized cells
 set changed {}
+set changed_names [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
+  if {![dict exists $before $name] ||
+      [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
+    dict set changed_names $name 1
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+
+# Legalize only those cells
+# Every other cell is locked, so that the routed wires around it stay valid.
+# The incremental global route sees every net whose pins are connected
+# again or move from here on, so the changed cells' pins are connected
+# again after it starts.
+global_route -start_incremental
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
@@ -53,7 +74,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "eco: [llength $changed] new or resized cells"
 
 # Destroy the wires of every net on a changed cell, so that they are routed again
 set rerouted 0

@@ -2,11 +2,14 @@
 
 source flow/load.tcl
 source flow/settings_route.tcl
-open_stage 13_eco
+source flow/report_routed.tcl
+open_stage 12_route
 set reports $build/reports
 
 # Fill every empty site
 # Fill goes in after routing because the kit's fill cells have no pins.
+# Rows that hold SLVT cells take fill of that implant as well.
+lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -30,5 +33,5 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_constraints
-report_stage 14_final
+report_routed_stage 14_final
 report_clock_skew > $reports/14_final_skew.rpt
