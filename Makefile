@@ -30,7 +30,7 @@ OPENROAD_STAGE = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log 
 .DELETE_ON_ERROR:
 .PHONY: picture all synth floorplan macros pdn taps scan gpl stitch place cts grt route eco final gds views \
 	ci ci-flow check-floorplan check-floorplan-bad early signoff signoff-ci check-slvt check-sensor report-clock \
-	check-ir-sensor check-throttle check-scripts-bad scan-sim reset-x clean FORCE
+	check-ir-sensor check-throttle check-scripts-bad scan-sim reset-x picture-routed drop-map clean FORCE
 
 all: place
 
@@ -275,11 +275,19 @@ ci:
 	bash tests/run_ci.sh
 
 # Layout picture of the placed block
-PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef,views/droop_sensor.lef
+PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef,$(abspath views/droop_sensor.lef)
 
 picture: $(BUILD)/9_place.odb
 	STAGE_ODB=$< STAGE_DEF=$(BUILD)/9_place.def $(OPENROAD) -no_init -no_splash -exit scripts/write_def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD)/9_place.def -rd lefs=$(PICTURE_LEFS) -rd out=runs/placed.png
+
+# Layout picture of the routed block
+picture-routed: $(BUILD)/final.def
+	klayout -zz -r scripts/layout_picture.py -rd def=$< -rd lefs=$(PICTURE_LEFS) -rd out=runs/routed.png
+
+# Drop map from sign-off's voltage files
+drop-map:
+	$(PYTHON) scripts/drop_map.py $(SIGNOFF_OUT)/ir --out runs/drop_map.png
 
 clean:
 	rm -rf $(BUILD)

@@ -34,7 +34,7 @@ set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # Ring domain ports and chain 15
-set ring_inputs [get_ports {ring_rst_n ring_in_* scan_in[15]}]
+set ring_inputs [get_ports {ring_in_* scan_in[15]}]
 set ring_outputs [get_ports {ring_out_* scan_out[15]}]
 set_input_delay {*}$ring_outside -max 4000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
@@ -42,7 +42,7 @@ set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Core domain ports and chains 0 to 14
-set core_inputs [get_ports {core_rst_n scan_en test_mode disp_valid* disp_uop* flag_* ldc_* fill_in_*}]
+set core_inputs [get_ports {scan_en test_mode disp_valid* disp_uop* flag_* ldc_* fill_in_*}]
 set core_outputs [get_ports {disp_ready iss_* fill_out_*}]
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_inputs [get_ports "scan_in\[$chain\]"]
@@ -52,6 +52,16 @@ set_input_delay {*}$core_outside -max 4000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 4000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# Resets
+# core_rst_n and ring_rst_n clear their synchronizer flops without a clock,
+# test_mode passes them around the synchronizers, and the tester holds both
+# pins high while it shifts. As in the functional mode, each is bounded to
+# one period and has no hold or removal check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
 
 # Ring and core crossing
 # Chains never cross between the clocks, and the functional crossing through

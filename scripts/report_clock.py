@@ -224,6 +224,34 @@ def main():
     def tcl(command):
         return run_tcl(design, command)
 
+    # Unannotated drivers as report_parasitic_annotation lists them
+    def unannotated_drivers(text):
+        names = []
+        listing = False
+        for line in text.splitlines():
+            if line.startswith("Found"):
+                listing = "unannotated drivers" in line and "partially" not in line
+            elif listing and line.strip():
+                names.append(line.strip())
+        return names
+
+    # Loads on the net of a driver pin or input port
+    def driver_loads(name):
+        block = design.getBlock()
+        if "/" in name:
+            instance, pin = name.rsplit("/", 1)
+            found = block.findInst(instance)
+            term = found.findITerm(pin) if found else None
+        else:
+            term = block.findBTerm(name)
+        if term is None:
+            raise RuntimeError(f"no pin or port {name} in the database")
+        net = term.getNet()
+        if net is None:
+            return 0
+        loads = sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
+        return loads + sum(1 for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT")
+
     # Hide the kit's Liberty warnings on timing groups of output pins
     tcl("suppress_message STA 1212")
     tcl("source flow/load.tcl")
@@ -269,10 +297,15 @@ def main():
             tcl(f"read_spef -corner {corner} {{{spefs[corner]}}}")
             print(f"report_clock: read {spefs[corner]} for the {corner} corner", flush=True)
         tcl("utl::teeStringBegin")
-        tcl("report_parasitic_annotation")
-        found = re.search(r"Found (\d+) unannotated drivers", tcl("utl::teeStringEnd"))
-        report(found is not None and found.group(1) == "0", "parasitics",
-               f"{found.group(1) if found else 'an unknown number of'} drivers without parasitics, limit 0")
+        tcl("report_parasitic_annotation -report_unannotated")
+        annotation = tcl("utl::teeStringEnd")
+        found = re.search(r"Found (\d+) unannotated drivers", annotation)
+        # A driver whose net has no load has no wire to extract: unread inputs
+        # and the clock tree's dummy loads
+        loaded = [name for name in unannotated_drivers(annotation) if driver_loads(name)]
+        report(found is not None and not loaded, "parasitics",
+               f"{found.group(1) if found else 'an unknown number of'} drivers without parasitics, "
+               f"{len(loaded)} of them with loads, limit 0" + (f", first {loaded[0]}" if loaded else ""))
     else:
         # Estimate clock wires on the flow's clock layer once it has one
         layer = "the platform's clock wire"

@@ -39,6 +39,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after placement, and scan_out is tied low in the RTL until then; scan_en and test_mode are 0 in functional use"
 
+# Structure
+[[allow]]
+what = "constant_output"
+names = [
+  "iss_entry[3]", "iss_entry[4]", "iss_entry[5]", "iss_entry[10]", "iss_entry[11]", "iss_entry[17]",
+  "iss_entry[22]", "iss_entry[23]", "iss_entry[27]", "iss_entry[28]", "iss_entry[29]",
+]
+reason = "iss_entry of port k is the entry index k * 6 + slot, so the bits that the bank number fixes are constant on ports 0 to 4"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "disp_uop[148]", "disp_uop[149]", "disp_uop[150]", "disp_uop[151]", "disp_uop[152]", "disp_uop[153]",
+  "disp_uop[154]", "disp_uop[155]", "disp_uop[156]", "disp_uop[157]", "disp_uop[158]", "disp_uop[159]",
+  "disp_uop[308]", "disp_uop[309]", "disp_uop[310]", "disp_uop[311]", "disp_uop[312]", "disp_uop[313]",
+  "disp_uop[314]", "disp_uop[315]", "disp_uop[316]", "disp_uop[317]", "disp_uop[318]", "disp_uop[319]",
+  "disp_uop[468]", "disp_uop[469]", "disp_uop[470]", "disp_uop[471]", "disp_uop[472]", "disp_uop[473]",
+  "disp_uop[474]", "disp_uop[475]", "disp_uop[476]", "disp_uop[477]", "disp_uop[478]", "disp_uop[479]",
+  "disp_uop[628]", "disp_uop[629]", "disp_uop[630]", "disp_uop[631]", "disp_uop[632]", "disp_uop[633]",
+  "disp_uop[634]", "disp_uop[635]", "disp_uop[636]", "disp_uop[637]", "disp_uop[638]", "disp_uop[639]",
+]
+reason = "bits 148 to 159 of each rename slot are reserved and must be zero; the scheduler does not read them"
+
 # Resets
 [[crossing]]
 scheme = "reset"
