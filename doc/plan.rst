@@ -55,7 +55,7 @@ A micro-op that is ready on arrival shows at its issue port 4 cycles after the h
 
 W does fusion, steering, the dispatch compare and the predicate lookup in one cycle, so part of its work is done in D and part is kept off its critical path. As a group is taken, the dispatch buffer checks each of the three adjacent pairs against every fusion condition that depends only on the contents of the two slots, and stores the three marks with the group. Fusion in W then only checks that both halves of a marked pair are still waiting, so the decision to fuse no longer waits for tag compares. One compare is repeated in W to find which operand of the select the producer feeds, and it only steers the fields of the merged entry.
 
-In W the four payloads and their matrix vectors leave the dispatch buffer toward all six banks at once, and each bank picks its own with the steering result. Only the few steering select wires arrive late at the banks. Steering itself is a parallel count over the group, not a chain of bank choices.
+In W the four payloads and their matrix vectors leave the dispatch buffer toward all six banks at once, and each bank picks its own with the steering result. Only the few steering select wires arrive late at the banks. The dispatch buffer keeps 16 equal copies of its head pointer, one for each quarter of each slot, so that the head multiplexer's select does not reach the 640 slot bits through one buffer tree across the dispatch band. Synthesis is told to keep the copies apart, since it would otherwise merge equal registers. Steering itself is a parallel count over the group, not a chain of bank choices.
 
 The dispatch compare matches each waiting source against the 36 resident destination tags and against the destinations of the older micro-ops of the group. A match with an older micro-op of the group needs that producer's column, which is only known once steering has placed it. The column is built from steering's one-hot bank of the producer and that bank's free slot, which is decoded from registered bank state. No encoded entry index is formed and compared against every column, so only the placement one-hot is late on this path. Both steps were added when the first placed run still had the worst path of the block in W.
 

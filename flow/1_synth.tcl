@@ -19,6 +19,11 @@ read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$blackbox_args {*}$
 setattr -unset init
 hierarchy -check -top $design
 
+# Keep the head pointer copies apart
+# They are equal registers, which synthesis would merge into one.
+yosys proc
+setattr -set keep 1 {w:*head_copy_q} {%ci1:+$dff[Q]} {t:$dff} %i
+
 # Elaborate and flatten
 synth -flatten -top $design -run :fine
 synth -top $design -run fine: -noabc

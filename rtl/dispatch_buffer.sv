@@ -31,14 +31,37 @@ module dispatch_buffer
   logic [1:0]                              load;
   logic [1:0]                              gclk;
 
+  localparam int HEAD_COPIES = 4;
+
   // Take a group
   assign disp_ready = ready_q & rst_n;
   assign take = disp_ready & (|disp_valid);
 
   // Show the head group
+  // Each quarter of each slot takes its own copy of the head pointer, so
+  // that the select reaches the 640 slot bits without one buffer tree
+  // across the dispatch band. Synthesis keeps the copies apart.
   assign head_valid = waiting_q[head_q];
-  assign head_uop = group_q[head_q];
   assign head_pair = pair_q[head_q];
+
+  for (genvar k = 0; k < GROUP; k++) begin : g_head_slot
+    for (genvar c = 0; c < HEAD_COPIES; c++) begin : g_copy
+      localparam int FIRST = c * UOP_BITS / HEAD_COPIES;
+      localparam int WIDTH = (c + 1) * UOP_BITS / HEAD_COPIES - FIRST;
+
+      logic head_copy_q;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          head_copy_q <= 1'b0;
+        end else begin
+          head_copy_q <= head_q ^ head_done;
+        end
+      end
+
+      assign head_uop[k][FIRST +: WIDTH] = head_copy_q ? group_q[1][k][FIRST +: WIDTH] : group_q[0][k][FIRST +: WIDTH];
+    end
+  end
 
   // The head register holds a group whenever the buffer is not empty, so a
   // new group goes to the other one, or to the head register when empty.
