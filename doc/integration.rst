@@ -88,31 +88,31 @@ The droop and thermal sensor ``u_sensor`` sits in the bank band within 20 um of 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout with the installed tools. Each view is listed here with its path and its run in ``runs/`` once it has been built.
+The Makefile builds every view from a clean checkout with the installed tools (``make views``, into ``build/flow/views/``). The views built from run 6 are first versions: they come from a database that does not meet timing, IR drop or DRC yet, and none has been read back into a test level.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
-     - Status
    * - GDS
-     - the routed block with the macros and the sensor
-     - not built yet
+     - ``issue_scheduler.gds``
+     - the routed and filled block, cells as instances of the kit's layouts, streamed with the kit's layer map; the payload macros and the sensor are empty cells to be replaced by their owners' layouts
    * - LEF abstract
-     - outline, pins and obstructions
-     - not built yet
+     - ``issue_scheduler.lef``
+     - outline, signal pins, the VDD and VSS pins and obstructions on every layer that the block uses
    * - Liberty
-     - the block's timing at SS 0.63 V 100 C, TT 0.7 V 25 C and FF 0.77 V 0 C
-     - not built yet
+     - ``issue_scheduler_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the block's timing at SS 0.63 V 100 C, TT 0.7 V 25 C and FF 0.77 V 0 C, each written in a session with its corner alone, from the functional constraints without a driving cell on the clocks
    * - netlist
-     - the final Verilog netlist
-     - not built yet
+     - ``issue_scheduler.v``
+     - the final Verilog netlist, without taps and fill
    * - SPEF
-     - parasitics extracted from the routed block
-     - not built yet
+     - ``issue_scheduler.spef``
+     - parasitics extracted by the flow from the routed block with the kit's one rule set
    * - SDC
-     - the block's constraints for ``func`` and ``shift``
-     - not built yet
+     - ``issue_scheduler_func.sdc``, ``_shift.sdc``
+     - the block's constraints as committed; they source the sign-off command's ``sdc.tcl`` for the mean clock arrival
 
 The payload macros have only a typical view in the kit, so every timing and power figure in these views that passes through a macro is an estimate.
