@@ -86,6 +86,32 @@ About 310 ps pass between the head pointer's clock pin and the first gate of the
 
 The drop map (``runs/drop_map.png``, ``make drop-map``, VDD left and VSS right, red at 21 mV) shows the worst VDD drop along the issue band under the macros and at the macros of banks 0 and 1. The macros count 90.7 mW, because sign-off adds the specification's 2 mW for each macro to the 54 mW that the kit's typical view gives them. The sensor's pins see 9.73 mV of VDD drop plus VSS rise (``scripts/check_ir_sensor.py``), limit 7 mV.
 
+Run 7: head pointer copies
+--------------------------
+
+Run 7 took the frozen RTL (commit 0cf326f), whose dispatch buffer keeps 16 copies of its head pointer, through global routing in a build folder of its own, with the flow unchanged otherwise. Synthesis kept the 16 copies (6,506 flops against 6,491).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 6 WNS / TNS (ps)
+     - Run 7 WNS / TNS (ps)
+   * - detailed placement (``9_place``)
+     - -0.1 / -0.1
+     - -0.5 / -0.9
+   * - clock tree (``10_cts``)
+     - -0.2 / -0.2
+     - 0.0 / 0.0
+   * - global route before repair
+     - -168.0 / -89,016 (3,350 failing endpoints)
+     - -158.5 / not reported (3,219 failing endpoints)
+   * - global route after repair (``11_grt``)
+     - -22.2 / -3,348
+     - -7.2 / -36.7
+
+After repair the W stage's worst path from a head pointer copy has -3.8 ps, and the worst path of the block is now a load completion hit register to bank 4's read clock gate enable (-7.2 ps). Hold stays at +4.9 ps at FF. Run 7 has not been routed, so its routed slack is not known. Run 6 lost about 20 ps between global and detailed routing.
+
 Project checks
 --------------
 

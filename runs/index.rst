@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made with ``make place`` (or its first stages) on this machine, at SS with 5% OCV and 33 ps setup uncertainty, hold at FF with 8 ps, and ideal clocks. Placement parasitics are estimates from the placed wire lengths, so no run has been routed, and overflow and DRC counts do not apply yet. Records of the runs that decided something are linked in the last column.
+Every run below was made with the project's flow on this machine, at SS with 5% OCV and 33 ps setup uncertainty, and hold at FF with 8 ps. Runs 1 to 5 stop at detailed placement with ideal clocks and placement parasitics. Run 6 is the first routed run, timed by ``signoff`` on extracted parasitics, and run 7 stops at global routing with its estimate. Cell counts are the flow's and include the tap cells. Records of the runs that decided something are linked in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +72,25 @@ Every run below was made with ``make place`` (or its first stages) on this machi
      - 56,412
      - 7,405
      - `02 <02_placement.rst>`_
+   * - 6
+     - commit 70162ec
+     - routed, GDS, complete sign-off
+     - -41.4
+     - -11,369
+     - -1.6
+     - 0
+     - 283 (deck), 0 (router)
+     - 61,401
+     - 7,927
+     - `03 <03_first_route.rst>`_
+   * - 7
+     - commit 0cf326f (16 head pointer copies)
+     - global route
+     - -7.2
+     - -36.7
+     - 4.9
+     - 0
+     - n/a
+     - 61,097
+     - 7,860
+     - `03 <03_first_route.rst>`_

@@ -2,43 +2,63 @@
 
 `issue_scheduler` is the integer issue scheduler of a wide out-of-order core. It takes up to four renamed micro-ops per cycle from rename, fuses an inserted select with its producer, holds the micro-ops in six issue banks of six entries (one bank per issue port) and grants the oldest ready entry of each bank every cycle, reading its 138-bit payload from the bank's three payload macros. The power team's droop and thermal sensor sits inside it, and the L2-to-fetch fill bus passes through it. It is one flat ASAP7 block with 18 `fakeregfile_32x46` macros, timed at 900 MHz at SS, 0.63 V, 100 C.
 
-![Placed block](runs/placed.png)
+![Routed block](runs/routed.png)
 
-The picture shows the placed block (`make place`): the payload macros along the south edge, three under each bank, the sensor in the bank band, and the M7 to M9 power straps.
+The picture shows the routed block of run 6 (`make picture-routed`) with its M8 and M9 power straps on top. The placed block, where the macro row along the south edge and the sensor in the bank band are easier to see, is in `runs/placed.png`.
 
 ## Targets and results
 
-Figures come from commit d978a84 (run 5 of `runs/index.rst`) and the runs named in the last column. The block is **not signed off**: it has not been routed, and the complete `signoff` run has not been made.
+The block is **not signed off**. The first complete `signoff` run (run 6 of `runs/index.rst`, recorded in `runs/03_first_route.rst`) ended on SIGNOFF FAIL. Repeated with `--record` on the corrected sign-off configuration, it ended on SIGNOFF OPEN: 23 checks pass, and ir, drc, slack, clocks and electrical fail only on their rows in `signoff/pending`. Run 6 was built with the RTL and flow of commit 70162ec and judged with the sign-off configuration of commit f379fb6. Run 7 is the frozen RTL (see below) taken through global routing.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns, placed WNS at least -56 ps | -0.1 ps (TNS -0.1 ps), ideal clocks, placement parasitics | placement, runs/02_placement.rst |
-| Hold at FF, 8 ps uncertainty | no negative slack | +4.5 ps, ideal clocks | placement, runs/02_placement.rst |
-| Size | about 50,000 cells | 49,471 synthesized, 56,412 placed with repair buffers | synthesis and placement of run 5; runs/01_entries_sizing.rst for the bank size |
-| Sustained dispatch | 4.0 micro-ops per cycle | 4.000 | bench run workload |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | routed WNS -41.4 ps (TNS -11.4 ns) in the W stage; setup met in `shift` and on `ring_clk` | run 6, sign-off slack |
+| Hold at FF, 8 ps uncertainty | no negative slack | -1.6 ps on two scan inputs | run 6, sign-off slack |
+| Slew, capacitance | Liberty limits | 63 pins over 320 ps at SS | run 6, sign-off electrical |
+| Clock slew at TT | at most 60 ps | 107 ps at 7 pins under one clock gate | run 6, sign-off clocks |
+| Size | about 50,000 cells | 49,452 synthesized, 59,769 placed and routed (61,401 with taps) | run 6 |
+| Sustained dispatch | 4.0 micro-ops per cycle | 4.000 | bench run workload, RTL and both netlists |
 | Peak issue | 6 micro-ops per cycle | 6 | bench run workload |
 | Dispatch to issue, ready on arrival | at most 5 cycles | 4 | bench run latency |
-| Throttle after a droop warning | at most 3 cycles | 2 | bench run droop |
-| SLVT share | at most 28% of cells | 43 cells (0.1%) | placement |
-| Starting utilization | 48% | 47.8% at the start of placement, 52.6% after repair | scripts/check_floorplan.py |
-| Outline | 1.6:1, long edges north and south | 1.600 | scripts/check_floorplan.py |
-| Sensor position | within 20 um of the matrices' centre, 2 um halo, no signal below M5 | 9.4 um, halo free of cells, M1 to M4 blocked | scripts/check_floorplan.py |
-| Static IR drop | 3% per rail, 1% at the sensor's pins | not measured yet | open |
-| Routing | M1 to M7, M8 and M9 power only | not routed yet | open |
+| Throttle after a droop warning | at most 3 cycles | 2; paths from the warning +111.3 ps setup at SS, +157.6 ps hold at FF | bench run droop, `scripts/throttle_timing.py` on run 6 |
+| SLVT share | at most 28% of cells | 580 cells (0.97%) | `scripts/check_slvt.py` on run 6 |
+| Starting utilization | 48% | 47.8% at the start of placement, 55.5% routed | `scripts/check_floorplan.py`, `scripts/report_clock.py` |
+| Outline | 1.6:1, long edges north and south | 1.600 (174.1 x 108.8 um die) | `scripts/check_floorplan.py` |
+| Sensor position | within 20 um of the matrices' centre, 2 um halo, no signal below M5 | 9.42 um, halo empty, no wire or via on M1 to M4 over it | `scripts/check_sensor.py` on run 6 |
+| Static IR drop | 3% per rail | VDD 4.81%, VSS 3.31% | run 6, sign-off ir, `runs/drop_map.png` |
+| IR drop at the sensor's pins | 1% (7 mV), VDD drop plus VSS rise | 9.73 mV (1.39%) | `scripts/check_ir_sensor.py` on run 6 |
+| Routing | M1 to M7, M8 and M9 power only | M2 to M7, 0 router violations | run 6, sign-off routing |
+| DRC and LVS | no error beyond a stock block's | LVS pass; DRC 283 markers at the sensor's grid | run 6 |
+| Scan | 15 core chains and 1 ring chain, shift through every chain | 16 chains, 6,491 flops, every pattern passes on the final netlist | `scripts/scan_shift.py` on run 6 |
+| Unknowns after reset | no control output unknown | none on the RTL and the final netlist | `scripts/reset_x.py` |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off coverage, in CI |
+
+## RTL freeze
+
+The RTL is frozen at commit 0cf326f. From there on a change to `rtl/` is made as an ECO: the frozen RTL and scripts stay as they are, so that `make` rebuilds their database, and the change is a patch in `eco/` with a sign-off configuration of its own.
+
+The last change before the freeze gave the dispatch buffer's head pointer 16 copies, to shorten the W stage that run 6 missed by 41.4 ps. Run 6's routed figures come from the RTL just before it (commit 70162ec). The frozen RTL has passed the bench, coverage and mutants in `signoff` and the unit benches, and has been taken through global routing (run 7: WNS -7.2 ps and TNS -36.7 ps at SS after repair, against -22.2 ps and -3,348 ps for run 6 at the same stage), but it has not been routed or signed off yet.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model and its cases, the RTL at full size with six entries per bank, the self-checking bench (eleven runs, all passing; `signoff` catches its required share of mutants), the constraints for `func` and `shift`, and the flow through scan replacement, chain stitching and detailed placement with timing repair, which meets the placed-timing target at SS (run 5).
+Closed: the specification (`doc/`), the reference model and its cases, the RTL and its self-checking bench (eleven runs; coverage and mutants in CI), the constraints for `func` and `shift`, and the flow from synthesis to a routed, filled database with DEF, netlist, SPEF and GDS (cells kept as instances, streamed with the kit's layer map). The complete `signoff` run has been made and recorded, and the project's own checks of scan, reset, SLVT, sensor placement, clocks, IR at the sensor and throttle timing exist, each seen to fail on a bad input (`make check-scripts-bad`, in CI).
 
-Open, and not yet run: clock tree, routing, fill, GDS and the hand-off views; the complete `signoff` run with gate-level simulation, equivalence, crossings, timing, power, IR, DRC and LVS; line and branch coverage in CI; the project's own scripts for the scan shift through every chain, unknowns after reset, the SLVT share and IR drop at the sensor's pins on the final database, and the throttle latency on the netlist. `signoff/pending` lists what is known to miss.
+Open, each listed in `signoff/pending`:
+
+- Setup in the W stage (-41.4 ps routed). The frozen RTL gives the head pointer 16 copies; it has been taken through global routing (run 7) but not yet routed and signed off.
+- Hold (-1.6 ps), slew (63 pins) and setup repair on the routed database: the ECO stage (`make eco`) repairs them by its own estimate, but its detailed routing re-routed every net and was stopped, so it is not in the chain to the GDS yet.
+- Clock slew at TT under the dispatch buffer's clock gate, which drives 595 flops.
+- IR drop in the macro band and at the sensor, and the DRC markers of the sensor's grid via arrays. Both need changes to `flow/4_pdn.tcl`.
+- The hand-off views are built (`make views`) but have not been read back into a test level.
 
 Known weaknesses:
 
-- The locked size setting (`cells = 100000`) is twice the specification's planned 50,000 cells, so `signoff`'s size bar is looser than the plan. It is listed in `signoff/pending`.
-- One mutant of the last `signoff` mutant run survives: the lowest-port choice of a flags result in bank 5, which only changes the stored live side of address micro-ops, which never read it.
-- The ring unit bench fails when `core_clk` is slower than `ring_clk` (23 ns). The interface requires `core_clk` at least as fast, which both modes meet; the run stays in as a listed miss (`tests/unit/pending`).
-- The flags-result and load-completion registers are left to placement, which puts the completion registers near the south edge; the loop still has 79 ps of slack from them in run 5.
-- All timing so far uses ideal clocks and placement parasitics, and the payload macros have only a typical view (derated by 10%), so every timing figure is an estimate.
+- The locked size setting (`cells = 100000`) is twice the specification's planned 50,000 cells, so `signoff`'s size bar is looser than the plan. `signoff` fails a pending row under which nothing fails, so the row was removed, and the point stands here.
+- Sign-off adds the specification's 2 mW for each payload macro to the power that the kit's typical view gives it, so the macros count 90.7 mW where the plan took 36 mW. The IR figures include that.
+- One mutant survives in the sign-off mutant runs: the lowest-port choice of a flags result in bank 5, which only changes the stored live side of address micro-ops, which never read it.
+- The ring unit bench fails when `core_clk` is slower than `ring_clk` (23 ns). The interface requires `core_clk` at least as fast, which both modes meet, and the run stays in as a listed miss (`tests/unit/pending`).
+- OpenSTA stops with signal 11 in its fanout check on the routed database, so the flow's routed summaries count slew and capacitance only. No Liberty view or constraint sets a fanout limit, and sign-off's electrical check covers fanout.
+- The payload macros have only a typical view (derated by 10%), so every timing figure through them is an estimate, and so are the Liberty views of the block.
 
 ## Tools
 
@@ -46,15 +66,21 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 ## Use
 
-The test command is `make ci`. It runs the model's tests and case check, the unit benches, `signoff run --only lock,design,bench,mutants`, the flow through global placement and scan stitching, the floorplan check with its bad case, and `signoff run --early` on the placed database, and ends with a line of passed and failed steps. On a fresh clone of commit d978a84 all ten steps passed in 34 minutes, with the early sign-off at SIGNOFF PARTIAL (placement, sdc, constrained and exceptions passed; that clone had no locked limits beside it, so lock was not applicable there).
+The test command is `make ci`. It runs the model's tests and case check, the unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching, the floorplan check with its bad case, `signoff run --early` on the placed database, and every project check on its bad input, and ends with a line of passed and failed steps. On a fresh clone of commit c8be9e9 all eleven steps passed in about 32 minutes.
 
 | Command | Result |
 | --- | --- |
-| `make place` | synthesis through detailed placement in `build/flow/` |
+| `make signoff` | every stage to the GDS and the views, then `signoff run` and the project's own checks, with a summary |
+| `make gds` | synthesis through detailed routing, fill and the GDS in `build/flow/` |
+| `make views` | LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS in `build/flow/views/` |
+| `make eco` | the routed-database ECO stage (not yet in the chain) |
 | `make ci` | the checks above |
-| `make picture` | `runs/placed.png` from the placed database |
+| `make scan-sim`, `make reset-x` | scan shift through every chain and the four-state reset run on the final netlist |
+| `make check-slvt`, `check-sensor`, `report-clock`, `check-ir-sensor`, `check-throttle` | the project's checks on the final database and the last sign-off run |
+| `make check-scripts-bad` | each project check on its bad input |
+| `make picture`, `make picture-routed`, `make drop-map` | the pictures in `runs/` |
 
-Stages are redone when the content of their inputs changes. `build/` may be a link to a cache folder.
+Stages are redone when the content of their inputs changes. `build/` may be a link to a cache folder. A full build to the GDS takes about two and a half hours on this machine, half of it in detailed routing, and the complete `signoff` run about half an hour.
 
 ## Layout of the repository
 
@@ -65,9 +91,9 @@ Stages are redone when the content of their inputs changes. `build/` may be a li
 | `views/` | the sensor's LEF, Liberty and model, and the payload macro's model |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tb/` | the top-level bench |
-| `tests/` | unit benches, model tests, cases |
+| `tests/` | unit benches, model tests, scan and reset benches, cases and bad inputs |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | Yosys and OpenROAD stage scripts and settings |
-| `scripts/` | floorplan check and layout picture |
+| `scripts/` | the project's checks, pictures and the sign-off driver |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `runs/` | run table and records |
+| `runs/` | run table, records, pictures and `signoff.csv` |
