@@ -17,7 +17,7 @@ CLOCKS = ("core_clk", "ring_clk")
 CORNERS = ("slow", "fast")
 
 # Arrival of every clock sink, midway between its early and late path, as
-# the SDC's own helper measures it for the port budgets
+# the SDC's own procedure measures it for the port budgets
 ARRIVALS = r"""
 proc report_clock_arrivals {macro_pins} {
   sta::worst_slack_cmd max
