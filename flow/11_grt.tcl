@@ -28,26 +28,44 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair slew and capacitance on the routed wires
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/11_grt_congestion_repair.rpt
-report_step "slew and capacitance repair"
+# Print the slack and the electrical misses after each repair step
+proc report_repair {name} {
+  set setup [sta::worst_slack -max -corner slow]
+  set tns [sta::total_negative_slack -max -corner slow]
+  set hold [sta::worst_slack -min -corner fast]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "flow: after %s setup %.1f ps, TNS %.1f ps, hold %.1f ps, slew and capacitance %d" \
+    $name $setup $tns $hold $electrical]
+}
 
-# Repair setup, then hold with the chains' short paths
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns $route_repair_tns_percent
-report_step "setup repair"
-unset_case_analysis [get_ports $scan_enable_port]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports $scan_enable_port]
-report_step "hold repair"
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/11_grt_congestion_timing.rpt
+# Repair in rounds, each ended by an incremental route
+# Buffers and resized cells that a repair adds are timed on estimated wires
+# until the incremental route gives them guides, and on the first round that
+# route took back 35 ps of setup. Each round repairs again on the new guides.
+# Slew and capacitance are repaired after setup, whose resizing leaves nets
+# over the limit.
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  report_repair "round $round slew repair"
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns $route_repair_tns_percent
+  report_repair "round $round setup repair"
+  unset_case_analysis [get_ports $scan_enable_port]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  report_repair "round $round hold repair"
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  report_repair "round $round second slew repair"
+  report_step "round $round repair"
+
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/11_grt_congestion_round$round.rpt
+  estimate_parasitics -global_routing
+  report_repair "round $round incremental route"
+  report_step "round $round incremental route"
+}
 check_placement -verbose
-report_step "incremental route"
 
 # Check antennas on the guides
 # The kit's technology file states no antenna rules, so this finds nothing

@@ -40,12 +40,14 @@ foreach inst [$block getInsts] {
 
 # Repair slew and capacitance, then setup, then hold with the chains' short paths
 # Every failing endpoint is repaired here, since the changes are few. New
-# nets are estimated from placement until they are routed.
+# nets are estimated from placement until they are routed, and every other
+# wire is extracted, so the hold margin is small.
 set eco_tns_percent 100
+set eco_hold_margin 2
 repair_design
 repair_timing -setup -repair_tns $eco_tns_percent
 unset_case_analysis [get_ports $scan_enable_port]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 # Find the new and resized cells
@@ -59,6 +61,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] new or resized cells"
+
+# Keep the routed database as it is when the repair changed nothing
+if {[llength $changed] == 0} {
+  set summary [open $reports/13_eco.rpt w]
+  puts $summary "changed cells: 0"
+  puts $summary "nets on changed cells: 0"
+  puts $summary "other nets whose wires changed: 0"
+  puts $summary "routing violations: 0 (not routed again)"
+  close $summary
+  check_wires $block
+  save_stage 13_eco
+  exit
+}
 
 # Legalize only those cells
 # Every other cell is locked, so that the routed wires around it stay valid.

@@ -22,9 +22,10 @@ set read_clock_delay_cell BUFx4_ASAP7_75t_L
 set read_clock_delay_stages 3
 
 # Hold repair
-# Hold slack fell by up to 6.9 ps from the global route's estimate to the
-# extracted wires, so repair aims 7 ps above the constraints.
-set hold_margin 7
+# Hold slack at two payload macro read address pins fell by at least 8.0 ps
+# from the global route's estimate to the extracted wires of the routed block,
+# so repair aims 10 ps above the constraints.
+set hold_margin 10
 
 # Global routing
 # M2 is derated most, because its tracks also serve the cells' pin access.
@@ -36,6 +37,13 @@ set route_adjustment 0.25
 # estimate still misses against extraction on the worst paths.
 set route_repair_tns_percent 100
 set route_setup_margin 15
+set route_repair_rounds 2
+
+# Slew and capacitance repair on the global route
+# The fitted layer capacitance matches extraction on average, and single
+# nets spread around it, so repair aims 10% inside the limits.
+set route_slew_margin 10
+set route_cap_margin 10
 
 # Fill and netlist
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
