@@ -117,7 +117,53 @@ foreach inst $changed {
     }
   }
 }
-puts "eco: [dict size $dirty] nets to route again"
+set changed_nets [dict size $dirty]
+
+# Route the nets of the changed cells' neighbours again too
+# A new cell can take the only access point of a pin beside it, and the
+# router then stops with DRT-1231 on a net that the repair did not touch.
+# Cells within a micron along the row, and in the rows above and below, give
+# up their wires and are routed with the changed nets.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach_x [expr {round(1.0 * $dbu)}]
+set reach_y [expr {round(0.3 * $dbu)}]
+set reach_boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend reach_boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+}
+set neighbours {}
+foreach inst [$block getInsts] {
+  if {[dict exists $changed_names [$inst getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach reach $reach_boxes {
+    lassign $reach x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend neighbours $inst
+      break
+    }
+  }
+}
+foreach inst $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $net
+    dict set dirty [$net getName] $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "eco: $changed_nets nets on changed cells and\
+  [expr {[dict size $dirty] - $changed_nets}] nets of [llength $neighbours] neighbouring cells to route again"
 global_route -end_incremental
 
 # Keep the guides of the changed nets only
@@ -170,13 +216,15 @@ dict for {name signature} $wires_before {
 
 # Report the changes
 set rerouted [dict size $dirty]
-set neighbours [expr {[llength $moved] - $rerouted}]
+set others [expr {[llength $moved] - $rerouted}]
 puts "eco: [llength $changed] changed cells, [llength $moved] nets routed again\
-  ($rerouted on changed cells, $neighbours others)"
+  ($changed_nets on changed cells, [expr {$rerouted - $changed_nets}] on neighbouring cells, $others others)"
 set summary [open $reports/13_eco.rpt w]
 puts $summary "changed cells: [llength $changed]"
-puts $summary "nets on changed cells: $rerouted"
-puts $summary "other nets whose wires changed: $neighbours"
+puts $summary "nets on changed cells: $changed_nets"
+puts $summary "neighbouring cells: [llength $neighbours]"
+puts $summary "nets on neighbouring cells: [expr {$rerouted - $changed_nets}]"
+puts $summary "other nets whose wires changed: $others"
 puts $summary "routing violations: $violations"
 close $summary
 
