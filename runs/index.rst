@@ -127,3 +127,14 @@ Every run below was made with the project's flow on this machine, at SS with 5% 
      - 60,518
      - 7,811
      - `05 <05_closure.rst>`_
+   * - 9
+     - RTL 0cf326f, flow 4c8efff (repair rounds at global route)
+     - routed, GDS, complete sign-off
+     - -1.8
+     - -1.8
+     - -2.1
+     - 0
+     - 0
+     - 60,886
+     - 7,856
+     - `06 <06_repair_rounds.rst>`_

@@ -8,26 +8,26 @@ The picture shows the routed block of run 8 (`make picture-routed`) with every c
 
 ## Targets and results
 
-The block is **not signed off**. Run 8 (`runs/05_closure.rst`) took the frozen RTL of commit 0cf326f with the flow of commit 6108c45 to a routed, filled GDS, and `signoff run --record` on it, ended on SIGNOFF OPEN: 26 checks pass, and slack and electrical fail only on their rows in `signoff/pending`. The sign-off configuration, the pending list and the records are those of the commit that carries `runs/signoff.csv` with run 8's figures. Every figure below is from run 8 unless it names another run.
+The block is **not signed off**. Run 9 (`runs/06_repair_rounds.rst`) took the frozen RTL of commit 0cf326f with the flow of commit 4c8efff (global route repair in rounds; the final stage opens the routed database) to a routed, filled GDS, and `signoff run --record` on it ended on SIGNOFF OPEN: 26 checks pass, and slack and electrical fail only on their rows in `signoff/pending`. Rows below that name run 8 (`runs/05_closure.rst`) were not measured again on run 9. The sign-off configuration, the pending list and the records are those of the commit that carries `runs/signoff.csv` with run 9's figures. Every figure below is from run 8 unless it names another run.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | WNS -20.5 ps at 58 of 14,020 endpoints (TNS 0.35 ns), in the W stage; met in `shift` and on `ring_clk` | sign-off slack |
-| Hold at FF, 8 ps uncertainty | no negative slack | -1.7 ps at 2 read address pins of payload macros | sign-off slack |
-| Slew, capacitance | Liberty limits | 119 pins over 320 ps at SS (worst 440 ps); capacitance met | sign-off electrical |
-| Clock slew at TT | at most 60 ps | 53.9 ps (worst register clock pin); port register skew 35.8 ps at SS against 55.6 ps | sign-off clocks |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | WNS -1.8 ps at 1 of 14,020 endpoints (run 9), in the W stage; met in `shift` and on `ring_clk` | sign-off slack |
+| Hold at FF, 8 ps uncertainty | no negative slack | -2.1 ps at 1 read address pin of a payload macro (run 9) | sign-off slack |
+| Slew, capacitance | Liberty limits | 12 pins over 320 ps at SS (worst 441 ps), 6 at TT, 23 at FF (run 9); capacitance met | sign-off electrical |
+| Clock slew at TT | at most 60 ps | 45.9 ps (worst register clock pin); port register skew 37.1 ps at SS against 55.6 ps (run 9) | sign-off clocks |
 | Size | about 50,000 cells | 49,048 synthesized, 58,896 placed and routed (60,518 with taps) | sign-off size, flow report |
 | Sustained dispatch | 4.0 micro-ops per cycle | 4.000 | bench run workload, RTL and both netlists |
 | Peak issue | 6 micro-ops per cycle | 6 | bench run workload |
 | Dispatch to issue, ready on arrival | at most 5 cycles | 4 | bench run latency |
 | Throttle after a droop warning | at most 3 cycles | 2 in the bench and in gate simulation of both netlists; paths from the warning +230.7 ps setup at SS, +159.4 ps hold at FF | bench run droop, `scripts/throttle_timing.py` |
-| SLVT share | at most 28% of cells | 1,015 cells (1.72%) | `scripts/check_slvt.py` |
+| SLVT share | at most 28% of cells | 1,493 cells (2.52%, run 9) | `scripts/check_slvt.py` |
 | Starting utilization | 48% | 47.99% at the start of placement, 55.4% routed | `scripts/check_floorplan.py`, flow report |
 | Outline | 1.6:1, long edges north and south, at most 19,100 um2 | 1.600, 173.2 x 108.3 um, 18,756 um2 | `scripts/check_floorplan.py`, sign-off goals |
 | Sensor position | within 20 um of the matrices' centre, 2 um halo, no signal below M5 | 2.93 um, halo empty, no wire or via on M1 to M4 over it | `scripts/check_sensor.py` |
-| Static IR drop | 3% per rail | VDD 1.38% (9.64 mV), VSS 1.35% (9.48 mV) | sign-off ir, `runs/drop_map.png` |
-| IR drop at the sensor's pins | 1% (7 mV), VDD drop plus VSS rise | 0.644 mV (0.09%) | `scripts/check_ir_sensor.py` |
-| Power | 2 mW a macro, 0.4 mW sensor | 78.0 mW at TT on the workload, 54.3 mW of it in the payload macros (kit view) | sign-off power |
+| Static IR drop | 3% per rail | VDD 1.37% (9.62 mV), VSS 1.35% (9.42 mV) (run 9) | sign-off ir, `runs/drop_map.png` |
+| IR drop at the sensor's pins | 1% (7 mV), VDD drop plus VSS rise | 0.649 mV (0.09%, run 9) | `scripts/check_ir_sensor.py` |
+| Power | 2 mW a macro, 0.4 mW sensor | 78.2 mW at TT on the workload (run 9); 54.3 mW of it in the payload macros (kit view, run 8) | sign-off power |
 | Routing | M1 to M7, M8 and M9 power only | M2 to M7, 0 router violations | sign-off routing |
 | DRC and LVS | no error beyond a stock block's | DRC pass (deck on 40 of 198 windows, only rules that stock blocks break too); LVS pass by tracing, the kit has no LVS deck | sign-off drc, lvs |
 | Scan | 15 core chains and 1 ring chain, shift through every chain | 16 chains, 6,506 flops, every pattern passes on the final netlist | `scripts/scan_shift.py` |
@@ -41,15 +41,16 @@ The RTL is frozen at commit 0cf326f. From there on a change to `rtl/` needs a re
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model and its cases, the RTL and its self-checking bench (eleven runs; coverage and mutants in CI), the constraints for `func` and `shift`, and the flow from synthesis to a routed, filled database with DEF, netlist, SPEF, GDS and the hand-off views, which are read back into a test level of their own. Since run 6 the power grid, the sensor's grid, the bank placement, the clock tree below the clock gates, the scan order, the read clock gates' timing and the global route's wire estimate were each fixed at their cause (`runs/05_closure.rst`). The project's own checks of scan, reset, SLVT, sensor placement, clocks, IR at the sensor and throttle timing pass on run 8, and each is seen to fail on a bad input (`make check-scripts-bad`, in CI).
+Closed: the specification (`doc/`), the reference model and its cases, the RTL and its self-checking bench (eleven runs; coverage and mutants in CI), the constraints for `func` and `shift`, and the flow from synthesis to a routed, filled database with DEF, netlist, SPEF, GDS and the hand-off views, which are read back into a test level of their own. Since run 6 the power grid, the sensor's grid, the bank placement, the clock tree below the clock gates, the scan order, the read clock gates' timing and the global route's wire estimate were each fixed at their cause (`runs/05_closure.rst`). The project's own checks of scan, reset, SLVT, sensor placement, clocks, IR at the sensor and throttle timing pass on run 8; on run 9 all but the scan shift simulation were run and pass. Each is seen to fail on a bad input (`make check-scripts-bad`, in CI).
 
 Open, each listed in `signoff/pending`:
 
-- Setup in the W stage, -20.5 ps at 58 endpoints (run 6: -41.4 ps at 1,016). Repair at global routing ended at +15.3 ps by its own estimate, and the hold repair and incremental route after it took 35 ps back.
-- Hold, -1.7 ps at two payload macro read address pins, which the read clock gates' delay made hold-critical.
-- Slew at 119 pins at SS, on nets that setup repair at global routing resized or buffered after the stage's slew repair.
-- The routed-database ECO stage (`make eco`), which would repair these three, is not in the chain to the GDS. It now routes only the nets on its changed cells, but its detailed routing has not been run to the end: its first pass over the block needs about as much memory as `make route`.
-- Release 1.0 has not been made. It needs a `make signoff` from a clean checkout that reproduces run 8's recorded figures, and a release note.
+- Setup in the W stage, -1.8 ps at one endpoint (run 8: -20.5 ps at 58). The global route stage now repairs in two rounds and ends at +15.2 ps, and the routed wires take 17 ps of that on this path.
+- Hold, -2.1 ps at one payload macro read address pin in bank 1, which the read clock gates' delay made hold-critical; the routed wires took more than the 10 ps hold margin there.
+- Slew at 12 pins at SS, on nets that the global route stage's last incremental route lengthened.
+- The routed-database ECO stage (`make eco`) repairs all three by its own estimate (10 cells), but its routing of the changed nets and their neighbours did not converge in run 9 (212 violations from the 11th pass on), so it is not in the chain to the GDS.
+- Release 1.0 has not been made. It needs a `make signoff` from a clean checkout that reproduces run 9's recorded figures, and a release note.
+- The scan shift simulation on run 9's final netlist was started after this record and is not in it; run 8's passed.
 
 Known weaknesses:
 
@@ -80,7 +81,7 @@ The test command is `make ci`. It runs the model's tests and case check, the uni
 | `make views-test` | the views read back: the abstract placed and routed to at a test level, the Liberty against the netlist and SPEF at SS, TT and FF |
 | `make views-test-bad` | the views test on a moved pin, a scaled arc and an SDC that sources a tool's file, each of which must fail it |
 | `make views-tables` | the pin, clock, feed point and scan tables of the integration notes, from the views |
-| `make eco` | the routed-database ECO stage: timing repair, then detailed routing of the changed nets (not in the chain to the GDS) |
+| `make eco` | the routed-database ECO stage: timing repair, then detailed routing of the changed nets and their neighbours' nets (not in the chain to the GDS) |
 | `make ci` | the checks above |
 | `make scan-sim`, `make reset-x` | scan shift through every chain and the four-state reset run on the final netlist |
 | `make check-slvt`, `check-sensor`, `report-clock`, `check-ir-sensor`, `check-throttle` | the project's checks on the final database and the last sign-off run |
