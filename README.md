@@ -41,7 +41,7 @@ The RTL is frozen at commit 0cf326f. From there on a change to `rtl/` needs a re
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model and its cases, the RTL and its self-checking bench (eleven runs; coverage and mutants in CI), the constraints for `func` and `shift`, and the flow from synthesis to a routed, filled database with DEF, netlist, SPEF, GDS and the hand-off views, which are read back into a test level of their own. Since run 6 the power grid, the sensor's grid, the bank placement, the clock tree below the clock gates, the scan order, the read clock gates' timing and the global route's wire estimate were each fixed at their cause (`runs/05_closure.rst`). The project's own checks of scan, reset, SLVT, sensor placement, clocks, IR at the sensor and throttle timing pass on run 8; on run 9 all but the scan shift simulation were run and pass. Each is seen to fail on a bad input (`make check-scripts-bad`, in CI).
+Closed: the specification (`doc/`), the reference model and its cases, the RTL and its self-checking bench (eleven runs; coverage and mutants in CI), the constraints for `func` and `shift`, and the flow from synthesis to a routed, filled database with DEF, netlist, SPEF, GDS and the hand-off views, which are read back into a test level of their own. Since run 6 the power grid, the sensor's grid, the bank placement, the clock tree below the clock gates, the scan order, the read clock gates' timing and the global route's wire estimate were each fixed at their cause (`runs/05_closure.rst`). The project's own checks of scan, reset, SLVT, sensor placement, clocks, IR at the sensor and throttle timing pass on run 8; on run 9 all of them were run and pass (scan shift through 16 chains of 6,506 flops). Each is seen to fail on a bad input (`make check-scripts-bad`, in CI).
 
 Open, each listed in `signoff/pending`:
 
@@ -50,7 +50,6 @@ Open, each listed in `signoff/pending`:
 - Slew at 12 pins at SS, on nets that the global route stage's last incremental route lengthened.
 - The routed-database ECO stage (`make eco`) repairs all three by its own estimate (10 cells), but its routing of the changed nets and their neighbours did not converge in run 9 (212 violations from the 11th pass on), so it is not in the chain to the GDS.
 - Release 1.0 has not been made. It needs a `make signoff` from a clean checkout that reproduces run 9's recorded figures, and a release note.
-- The scan shift simulation on run 9's final netlist was started after this record and is not in it; run 8's passed.
 
 Known weaknesses:
 
