@@ -132,10 +132,10 @@ $(BUILD)/13_eco_routed.spef: $(BUILD)/12_route.odb flow/13_extract.tcl $(LOAD_RO
 	$(call OPENROAD_STAGE,13_extract)
 
 $(BUILD)/13_eco.inputs: $(BUILD)/12_route.odb $(BUILD)/13_eco_routed.spef FORCE
-	@$(STAMP) $@ flow/13_eco.tcl flow/report_routed.tcl $(LOAD_ROUTE) $(SDC) $(SENSOR_VIEWS) $< $(BUILD)/13_eco_routed.spef
+	@$(STAMP) $@ flow/13_eco.sh flow/13_eco.tcl flow/report_routed.tcl $(LOAD_ROUTE) $(SDC) $(SENSOR_VIEWS) $< $(BUILD)/13_eco_routed.spef
 
 $(BUILD)/13_eco.odb: $(BUILD)/13_eco.inputs
-	$(call OPENROAD_STAGE,13_eco)
+	bash flow/13_eco.sh
 
 $(BUILD)/final.inputs: $(BUILD)/12_route.odb FORCE
 	@$(STAMP) $@ flow/14_final.tcl flow/report_routed.tcl $(LOAD_ROUTE) $(SDC) $(SENSOR_VIEWS) $<

@@ -7,6 +7,15 @@ set_parasitics
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use
+
+# Hold the payload macros' pins further inside
+# Pin uncertainty replaces the clock's own, so the specification's is
+# added to the extra margin.
+set macros [get_cells -filter "ref_name == $macro_master"]
+set_clock_uncertainty -setup [expr {$core_setup_uncertainty + $macro_setup_margin}] \
+  [get_pins -of_objects $macros -filter "name == wclk"]
+set_clock_uncertainty -hold [expr {$core_hold_uncertainty + $macro_hold_margin}] \
+  [get_pins -of_objects $macros -filter "name == rclk"]
 set reports $build/reports
 
 # Print the time of each step
@@ -64,6 +73,22 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   estimate_parasitics -global_routing
   report_repair "round $round incremental route"
   report_step "round $round incremental route"
+}
+
+# Repair slew and capacitance on the last guides
+# The last incremental route gives some nets longer guides than the repair
+# saw. Their few buffers are routed by one more incremental route.
+estimate_parasitics -global_routing
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$electrical > 0} {
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  report_repair "last slew repair"
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/11_grt_congestion_last.rpt
+  estimate_parasitics -global_routing
+  report_repair "last incremental route"
+  report_step "last slew repair"
 }
 check_placement -verbose
 

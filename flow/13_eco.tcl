@@ -119,51 +119,37 @@ foreach inst $changed {
 }
 set changed_nets [dict size $dirty]
 
-# Route the nets of the changed cells' neighbours again too
+# Route again the nets of pins that the router found without access point
 # A new cell can take the only access point of a pin beside it, and the
 # router then stops with DRT-1231 on a net that the repair did not touch.
-# Cells within a micron along the row, and in the rows above and below, give
-# up their wires and are routed with the changed nets.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set reach_x [expr {round(1.0 * $dbu)}]
-set reach_y [expr {round(0.3 * $dbu)}]
-set reach_boxes {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend reach_boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
-    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+# The stage is then run again with that pin listed in ECO_PINS.
+set listed_pins {}
+if {[info exists ::env(ECO_PINS)] && [file exists $::env(ECO_PINS)]} {
+  set listed_file [open $::env(ECO_PINS)]
+  set listed_pins [split [string trim [read $listed_file]] "\n"]
+  close $listed_file
 }
-set neighbours {}
-foreach inst [$block getInsts] {
-  if {[dict exists $changed_names [$inst getName]] || [[$inst getMaster] isBlock]} {
+foreach pin_name $listed_pins {
+  if {$pin_name eq ""} {
     continue
   }
-  set box [$inst getBBox]
-  foreach reach $reach_boxes {
-    lassign $reach x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      lappend neighbours $inst
-      break
-    }
+  set split_at [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split_at - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: listed pin $pin_name has no instance"
   }
-}
-foreach inst $neighbours {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $net
-    dict set dirty [$net getName] $net
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  set iterm [$inst findITerm [string range $pin_name [expr {$split_at + 1}] end]]
+  set net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  dict set dirty [$net getName] $net
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
 puts "eco: $changed_nets nets on changed cells and\
-  [expr {[dict size $dirty] - $changed_nets}] nets of [llength $neighbours] neighbouring cells to route again"
+  [expr {[dict size $dirty] - $changed_nets}] nets of [llength $listed_pins] listed pins to route again"
 global_route -end_incremental
 
 # Keep the guides of the changed nets only
@@ -218,12 +204,12 @@ dict for {name signature} $wires_before {
 set rerouted [dict size $dirty]
 set others [expr {[llength $moved] - $rerouted}]
 puts "eco: [llength $changed] changed cells, [llength $moved] nets routed again\
-  ($changed_nets on changed cells, [expr {$rerouted - $changed_nets}] on neighbouring cells, $others others)"
+  ($changed_nets on changed cells, [expr {$rerouted - $changed_nets}] of listed pins, $others others)"
 set summary [open $reports/13_eco.rpt w]
 puts $summary "changed cells: [llength $changed]"
 puts $summary "nets on changed cells: $changed_nets"
-puts $summary "neighbouring cells: [llength $neighbours]"
-puts $summary "nets on neighbouring cells: [expr {$rerouted - $changed_nets}]"
+puts $summary "listed pins without access point: [llength $listed_pins]"
+puts $summary "nets of listed pins: [expr {$rerouted - $changed_nets}]"
 puts $summary "other nets whose wires changed: $others"
 puts $summary "routing violations: $violations"
 close $summary

@@ -39,6 +39,17 @@ set route_repair_tns_percent 100
 set route_setup_margin 15
 set route_repair_rounds 2
 
+# Payload macro pins on the global route
+# On run 9 the routed wires took 17.0 ps of setup at a write data pin and
+# 12.3 ps of hold at a read address pin from the global route's estimate,
+# beyond the margins above, so the repair there sees 8 ps more clock
+# uncertainty at the macros' write and read clock pins. The specification's
+# uncertainty is repeated because pin uncertainty replaces the clock's.
+set core_setup_uncertainty 33
+set core_hold_uncertainty 8
+set macro_setup_margin 8
+set macro_hold_margin 8
+
 # Slew and capacitance repair on the global route
 # The fitted layer capacitance matches extraction on average, and single
 # nets spread around it, so repair aims 10% inside the limits.
