@@ -3,7 +3,7 @@
 source flow/load.tcl
 source flow/settings_route.tcl
 source flow/report_routed.tcl
-open_stage 12_route
+open_stage 13_eco
 set reports $build/reports
 
 # Fill every empty site
