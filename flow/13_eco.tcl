@@ -41,11 +41,13 @@ foreach inst [$block getInsts] {
 # Repair slew and capacitance, then setup, then hold with the chains' short paths
 # Every failing endpoint is repaired here, since the changes are few. New
 # nets are estimated from placement until they are routed, and every other
-# wire is extracted, so the hold margin is small.
+# wire is extracted, so the hold margin is small. Setup keeps 5 ps, because
+# the routing below also moves the wires of nets beside the changed cells.
 set eco_tns_percent 100
+set eco_setup_margin 5
 set eco_hold_margin 2
 repair_design
-repair_timing -setup -repair_tns $eco_tns_percent
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_tns_percent
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
@@ -152,17 +154,6 @@ puts "eco: $changed_nets nets on changed cells and\
   [expr {[dict size $dirty] - $changed_nets}] nets of [llength $listed_pins] listed pins to route again"
 global_route -end_incremental
 
-# Keep the guides of the changed nets only
-# The router assigns tracks to every net that has guides, and it keeps the
-# wires of nets that arrive routed.
-foreach net [$block getNets] {
-  if {![dict exists $dirty [$net getName]]} {
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-  }
-}
-
 # Note the wires of every other net
 proc wire_signature {net} {
   set wire [$net getWire]
@@ -183,13 +174,27 @@ foreach net [$block getNets] {
   }
 }
 
-# Route the changed nets
+# Destroy every signal wire and keep the guides
+# With the guides of unchanged nets removed and their wires kept, the router
+# cannot rip those nets up, and run 10's ECO stayed at 233 M1 and M2 spacing
+# violations beside the changed nets from its first pass on. Every net is
+# therefore routed again from its global route guides, as in the routing stage.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# Route every net
 # The router's result does not depend on its thread count.
-set route_thread_count 10
+set route_thread_count 14
 set_thread_count [expr {min($route_thread_count, $::env(THREADS))}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
-detailed_route -output_drc $reports/13_eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/13_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
 # Find the nets whose wires changed

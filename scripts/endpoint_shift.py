@@ -5,7 +5,7 @@ import re
 import statistics
 import sys
 
-LINE = re.compile(r"^(\S+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s*\(?(MET|VIOLATED)?\)?\s*$")
+LINE = re.compile(r"^(\S+)(?:\s+\([^)]*\))?\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s*(?:\((?:MET|VIOLATED)\))?\s*$")
 
 
 def read_ends(path):
