@@ -46,6 +46,11 @@ foreach inst [$block getInsts] {
 set eco_tns_percent 100
 set eco_setup_margin 5
 set eco_hold_margin 2
+
+# Start the incremental global route ahead of the repair
+# Started after it, the global route gave no guides to the net of a new
+# buffer, and the router leaves a net without guides unrouted.
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_tns_percent
 unset_case_analysis [get_ports $scan_enable_port]
@@ -79,10 +84,8 @@ if {[llength $changed] == 0} {
 
 # Legalize only those cells
 # Every other cell is locked, so that the routed wires around it stay valid.
-# The incremental global route sees every net whose pins are connected
-# again or move from here on, so the changed cells' pins are connected
-# again after it starts.
-global_route -start_incremental
+# The changed cells' pins are connected again, so that the incremental
+# global route routes their nets again.
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -154,6 +157,18 @@ puts "eco: $changed_nets nets on changed cells and\
   [expr {[dict size $dirty] - $changed_nets}] nets of [llength $listed_pins] listed pins to route again"
 global_route -end_incremental
 
+# Stop on a net without guides
+set unguided {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+      && [$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided] > 0} {
+  error "eco: [llength $unguided] nets have no global route guides, first [lrange $unguided 0 9]"
+}
+
 # Note the wires of every other net
 proc wire_signature {net} {
   set wire [$net getWire]
@@ -220,7 +235,16 @@ puts $summary "routing violations: $violations"
 close $summary
 
 # Stop on open nets or violations
-if {![design_is_routed]} {
+set unrouted {}
+dict for {name signature} $wires_before {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted] > 0} {
+  puts "eco: [llength $unrouted] nets were routed before and have no wire now, first [lrange $unrouted 0 19]"
+}
+if {![design_is_routed -verbose]} {
   error "eco: some nets are not routed"
 }
 if {$violations > 0} {
