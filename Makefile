@@ -137,7 +137,7 @@ $(BUILD)/13_eco.inputs: $(BUILD)/12_route.odb $(BUILD)/13_eco_routed.spef FORCE
 $(BUILD)/13_eco.odb: $(BUILD)/13_eco.inputs
 	bash flow/13_eco.sh
 
-$(BUILD)/final.inputs: $(BUILD)/13_eco.odb FORCE
+$(BUILD)/final.inputs: $(BUILD)/12_route.odb FORCE
 	@$(STAMP) $@ flow/14_final.tcl flow/report_routed.tcl $(LOAD_ROUTE) $(SDC) $(SENSOR_VIEWS) $<
 
 $(BUILD)/final.odb: $(BUILD)/final.inputs
