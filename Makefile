@@ -158,7 +158,9 @@ $(BUILD)/klayout.lyt: $(KLAYOUT_TECH)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(GDS_LEFS) --reference-dir $(BUILD)
 
-$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
+# The DEF is written by the final stage, which make knows only by its
+# database, so the stream also depends on the database.
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeregfile_32x46|droop_sensor' klayout -zz -rd design_name=issue_scheduler \
 		-rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
 		-rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
@@ -193,9 +195,9 @@ $(VIEWS)/issue_scheduler.lef: $(BUILD)/final.odb flow/views_abstract.tcl
 	@mkdir -p $(VIEWS) $(BUILD)/logs
 	$(OPENROAD) -no_init -no_splash -exit -log $(BUILD)/logs/views_abstract.log flow/views_abstract.tcl
 
-$(VIEWS)/issue_scheduler.v: $(BUILD)/final.v
+$(VIEWS)/issue_scheduler.v: $(BUILD)/final.odb $(BUILD)/final.v
 	@mkdir -p $(VIEWS)
-	cp $< $@
+	cp $(BUILD)/final.v $@
 $(VIEWS)/issue_scheduler.spef: $(BUILD)/final.odb
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final.spef $@
