@@ -26,7 +26,7 @@ The LEF and Liberty files are generated. To change a figure, edit the script and
 Budgets of the views
 --------------------
 
-The table lists every budget of the sensor, where it is written, and what the block measured against it. Run 6 is the first routed run (flow of commit 70162ec) and run 8 the routed run of the frozen RTL (flow of commit 6108c45), both recorded in ``runs/``.
+The table lists every budget of the sensor, where it is written, and what the block measured against it. Run 8 is the first routed run of the frozen RTL (flow of commit 6108c45) and run 11 the run of release 1.0 (flow of commit 033e792), both recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +34,8 @@ The table lists every budget of the sensor, where it is written, and what the bl
    * - Budget
      - Value
      - Written in
-     - Run 6
      - Run 8
+     - Run 11
    * - size
      - 10.044 x 8.100 um, ``CLASS BLOCK``
      - LEF ``SIZE``
@@ -64,7 +64,7 @@ The table lists every budget of the sensor, where it is written, and what the bl
    * - distance from the centre of the wakeup matrices
      - at most 20 um
      - floorplan check
-     - 9.42 um
+     - 2.93 um
      - 2.93 um
    * - ``clk`` rising to ``droop_warn``
      - 150 ps at every corner
@@ -89,10 +89,10 @@ The table lists every budget of the sensor, where it is written, and what the bl
    * - supply at the pins
      - VDD drop plus VSS rise at most 1%, 7 mV at 0.7 V, from the M9 feed points
      - calibration assumption
-     - 9.73 mV, missed
      - 0.644 mV
+     - 0.648 mV
 
-The run 6 figures come from ``scripts/check_sensor.py`` and ``scripts/check_ir_sensor.py`` on that run (recorded in ``runs/``). A budget that the view fixes is not measured in the block. The views themselves are read back as described in `Checks of the views`_.
+The measured figures come from ``scripts/check_sensor.py`` and ``scripts/check_ir_sensor.py`` on each run (recorded in ``runs/``). A budget that the view fixes is not measured in the block. The views themselves are read back as described in `Checks of the views`_.
 
 Body and pins
 -------------
@@ -216,10 +216,10 @@ While ``enable`` is low, ``droop_warn`` and ``temp_valid`` are low. While it is 
 
 The RTL holds only the stub ``rtl/droop_sensor.sv``, with its ports and the ``blackbox`` attribute, so that synthesis keeps ``u_sensor`` as a cell of the Liberty view. The bench files must list ``tb/droop_sensor_pkg.sv`` ahead of the model. The sign-off configuration names the views in a ``[[macro]]`` entry for ``droop_sensor``: the LEF, the three Liberty files by role (slow, typical, fast) and the model. ``signoff validate`` accepts a configuration with such an entry.
 
-Measurements on run 8
----------------------
+Measurements on run 11
+----------------------
 
-Two figures decide whether the sensor works in this block: the supply at its pins, and the time from a warning to the throttle. Both were measured on run 8, the routed run of the frozen RTL, with run 6 beside them.
+Two figures decide whether the sensor works in this block: the supply at its pins, and the time from a warning to the throttle. Both were measured on run 11, the run of release 1.0, with run 8 beside them.
 
 IR drop at the supply pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,20 +231,20 @@ Static IR drop is taken at the typical corner (0.7 V) from the block's M9 feed p
 
    * - Figure
      - Limit
-     - Run 6
      - Run 8
+     - Run 11
    * - sensor's VDD drop plus VSS rise
      - 7 mV (1%)
-     - 9.73 mV (1.39%)
      - 0.644 mV (0.09%)
+     - 0.648 mV (0.09%)
    * - worst VDD drop
      - 21 mV (3%)
-     - 33.7 mV (4.81%)
      - 9.64 mV (1.38%)
+     - 9.93 mV (1.42%)
    * - worst VSS rise
      - 21 mV (3%)
-     - 23.2 mV (3.31%)
      - 9.48 mV (1.35%)
+     - 9.73 mV (1.39%)
 
 Throttle latency
 ~~~~~~~~~~~~~~~~
@@ -256,8 +256,8 @@ The latency is counted from the cycle in which ``droop_warn`` is high to the fir
 
    * - Figure
      - Limit
-     - Run 6
      - Run 8
+     - Run 11
    * - throttle latency, RTL bench
      - 3 cycles
      - 2 cycles
@@ -268,16 +268,16 @@ The latency is counted from the cycle in which ``droop_warn`` is high to the fir
      - 2 cycles in all 8 runs of the ``droop`` test (synthesized and final netlists)
    * - worst setup slack of the paths from ``droop_warn``, SS
      - not negative
-     - +111.3 ps
      - +230.7 ps, at a payload macro's read address
+     - +196.0 ps, at a payload macro's read address
    * - worst hold slack of the paths from ``droop_warn``, FF
      - not negative
-     - +157.6 ps
      - +159.4 ps, at the throttle's warning register
+     - +170.3 ps, at the throttle's warning register
 
 Checks of the views
 -------------------
 
 The views were read back with the installed tools. Each Liberty file was loaded into OpenSTA with a netlist that holds one sensor, and reported the 150 ps clock-to-output arc, 30 ps setup, 10 ps hold and 0.4 mW total power at each corner. OpenROAD reads the LEF with the kit's technology LEF as a 10.044 x 8.100 um block with 22 signal pins and both supplies on M5, and obstructions on M1 to M4. Yosys reads the three Liberty files. The model is checked by ``tests/unit/tb_droop_sensor.sv``.
 
-Because the sensor is a black box, there is no layout to hold the LEF against. The sign-off check of the macro's pins across its LEF, Liberty and model has not been run yet.
+Because the sensor is a black box, there is no layout to hold the LEF against. Sign-off's ``macros`` check compares the sensor's pins across its LEF, Liberty and model, and found no difference on run 11.

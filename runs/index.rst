@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made with the project's flow on this machine, at SS with 5% OCV and 33 ps setup uncertainty, and hold at FF with 8 ps. Runs 1 to 5 stop at detailed placement with ideal clocks and placement parasitics. Run 6 is the first routed run, timed by ``signoff`` on extracted parasitics, and run 7 stops at global routing with its estimate. Run 8 is the frozen RTL routed and signed off with the closure fixes, and its rows give the placement, global route and routed figures. Cell counts are the flow's and include the tap cells. Records of the runs that decided something are linked in the last column.
+Every run below was made with the project's flow on this machine, at SS with 5% OCV and 33 ps setup uncertainty, and hold at FF with 8 ps. Runs 1 to 5 stop at detailed placement with ideal clocks and placement parasitics. Run 6 is the first routed run, timed by ``signoff`` on extracted parasitics, and run 7 stops at global routing with its estimate. Run 8 is the frozen RTL routed and signed off with the closure fixes, and its rows give the placement, global route and routed figures. Runs 9 to 11 take the same RTL and placement through later versions of the routing stages, and run 11 is release 1.0. Cell counts are the flow's and include the tap cells. Records of the runs that decided something are linked in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +138,47 @@ Every run below was made with the project's flow on this machine, at SS with 5% 
      - 60,886
      - 7,856
      - `06 <06_repair_rounds.rst>`_
+   * - 10
+     - RTL 0cf326f, flow 4616109 (margins at the payload macros' clock pins), global route
+     - global route
+     - -0.1
+     - -0.1
+     - 9.9
+     - 0
+     - n/a
+     - 61,173
+     - 7,881
+     - `07 <07_release.rst>`_
+   * - 10
+     - same, routed, flow's extraction before the ECO stage
+     - detailed route
+     - -4.8
+     - -20.0
+     - 7.7
+     - 0
+     - 0 (router)
+     - 61,173
+     - 7,881
+     - `07 <07_release.rst>`_
+   * - 11
+     - RTL 0cf326f, flow 033e792 (release 1.0), ECO stage routed every net again
+     - ECO stage, flow's extraction
+     - -20.6
+     - -143.8
+     - 7.9
+     - 0
+     - 0 (router)
+     - 61,174
+     - 7,881
+     - `07 <07_release.rst>`_
+   * - 11
+     - same, final stage from the routed database
+     - routed, GDS, complete sign-off
+     - -4.8
+     - -20.0
+     - 7.7
+     - 0
+     - 0
+     - 61,173
+     - 7,881
+     - `07 <07_release.rst>`_

@@ -4,52 +4,51 @@
 
 ![Routed block](runs/routed.png)
 
-The picture shows the routed block of run 8 (`make picture-routed`) with every cell coloured by its unit, the 18 payload macros and the sensor outlined, the signal wires faint underneath and the power grid left out. The placed block of the same run is in `runs/placed.png` (`make picture`). Synthesis flattens the block, so a cell's unit is taken from its register or net name where it has one, and otherwise from the units of the cells it shares nets with. Cells that serve several units equally are grey.
+The picture shows the routed block of run 11 (`make picture-routed`) with every cell coloured by its unit, the 18 payload macros and the sensor outlined, the signal wires faint underneath and the power grid left out. The placed block of runs 8 to 11, which share one placement, is in `runs/placed.png` (`make picture`). Synthesis flattens the block, so a cell's unit is taken from its register or net name where it has one, and otherwise from the units of the cells it shares nets with. Cells that serve several units equally are grey.
 
 ## Targets and results
 
-The block is **not signed off**. Run 9 (`runs/06_repair_rounds.rst`) took the frozen RTL of commit 0cf326f with the flow of commit 4c8efff (global route repair in rounds; the final stage opens the routed database) to a routed, filled GDS, and `signoff run --record` on it ended on SIGNOFF OPEN: 26 checks pass, and slack and electrical fail only on their rows in `signoff/pending`. Rows below that name run 8 (`runs/05_closure.rst`) were not measured again on run 9. The sign-off configuration, the pending list and the records are those of the commit that carries `runs/signoff.csv` with run 9's figures. Every figure below is from run 8 unless it names another run.
+The block is **not signed off**. Release 1.0 (`doc/release-1.0.rst`) is run 11 (`runs/07_release.rst`): the frozen RTL of commit 0cf326f with the flow of commit 033e792, routed, filled and streamed to GDS, and `signoff run` on it ends on SIGNOFF OPEN. 26 checks pass, and slack (setup at SS in `func`) and electrical (slew at SS) fail only on their rows in `signoff/pending`. Hold passes in both modes at every corner. `runs/signoff.csv` holds run 11's figures. Rows below that name run 8 (`runs/05_closure.rst`) were not measured again, and every other figure is from run 11.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | WNS -1.8 ps at 1 of 14,020 endpoints (run 9), in the W stage; met in `shift` and on `ring_clk` | sign-off slack |
-| Hold at FF, 8 ps uncertainty | no negative slack | -2.1 ps at 1 read address pin of a payload macro (run 9) | sign-off slack |
-| Slew, capacitance | Liberty limits | 12 pins over 320 ps at SS (worst 441 ps), 6 at TT, 23 at FF (run 9); capacitance met | sign-off electrical |
-| Clock slew at TT | at most 60 ps | 45.9 ps (worst register clock pin); port register skew 37.1 ps at SS against 55.6 ps (run 9) | sign-off clocks |
-| Size | about 50,000 cells | 49,048 synthesized, 58,896 placed and routed (60,518 with taps) | sign-off size, flow report |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | WNS -4.8 ps at 8 of 14,020 endpoints, TNS -20.0 ps, in the W stage; met in `shift` and on `ring_clk`; best -1.8 ps at 1 endpoint in run 9 | sign-off slack |
+| Hold at FF, 8 ps uncertainty | no negative slack | +7.7 ps in `func` and `shift` | sign-off slack |
+| Slew, capacitance | Liberty limits | 3 pins of one net over 320 ps at SS (worst 332 ps), none at TT and FF; capacitance met | sign-off electrical |
+| Clock slew at TT | at most 60 ps | 42.6 ps (worst register clock pin); port register skew 37.3 ps at SS against 55.6 ps | sign-off clocks |
+| Size | about 50,000 cells | 49,048 synthesized, 59,551 routed (61,173 with taps) | sign-off size, `scripts/check_slvt.py` |
 | Sustained dispatch | 4.0 micro-ops per cycle | 4.000 | bench run workload, RTL and both netlists |
 | Peak issue | 6 micro-ops per cycle | 6 | bench run workload |
 | Dispatch to issue, ready on arrival | at most 5 cycles | 4 | bench run latency |
-| Throttle after a droop warning | at most 3 cycles | 2 in the bench and in gate simulation of both netlists; paths from the warning +230.7 ps setup at SS, +159.4 ps hold at FF | bench run droop, `scripts/throttle_timing.py` |
-| SLVT share | at most 28% of cells | 1,493 cells (2.52%, run 9) | `scripts/check_slvt.py` |
-| Starting utilization | 48% | 47.99% at the start of placement, 55.4% routed | `scripts/check_floorplan.py`, flow report |
+| Throttle after a droop warning | at most 3 cycles | 2 in the bench and in gate simulation of both netlists; paths from the warning +196.0 ps setup at SS, +170.3 ps hold at FF | bench run droop, `scripts/throttle_timing.py` |
+| SLVT share | at most 28% of cells | 1,272 cells (2.14%) | `scripts/check_slvt.py` |
+| Starting utilization | 48% | 47.99% at the start of placement, 55.8% routed | `scripts/check_floorplan.py`, `scripts/report_clock.py` |
 | Outline | 1.6:1, long edges north and south, at most 19,100 um2 | 1.600, 173.2 x 108.3 um, 18,756 um2 | `scripts/check_floorplan.py`, sign-off goals |
 | Sensor position | within 20 um of the matrices' centre, 2 um halo, no signal below M5 | 2.93 um, halo empty, no wire or via on M1 to M4 over it | `scripts/check_sensor.py` |
-| Static IR drop | 3% per rail | VDD 1.37% (9.62 mV), VSS 1.35% (9.42 mV) (run 9) | sign-off ir, `runs/drop_map.png` |
-| IR drop at the sensor's pins | 1% (7 mV), VDD drop plus VSS rise | 0.649 mV (0.09%, run 9) | `scripts/check_ir_sensor.py` |
-| Power | 2 mW a macro, 0.4 mW sensor | 78.2 mW at TT on the workload (run 9); 54.3 mW of it in the payload macros (kit view, run 8) | sign-off power |
+| Static IR drop | 3% per rail | VDD 1.42% (9.93 mV), VSS 1.39% (9.73 mV) | sign-off ir; `runs/drop_map.png` is run 8's |
+| IR drop at the sensor's pins | 1% (7 mV), VDD drop plus VSS rise | 0.648 mV (0.09%) | `scripts/check_ir_sensor.py` |
+| Power | 2 mW a macro, 0.4 mW sensor | 78.4 mW at TT on the workload; 53.9 mW of it in the payload macros (kit view) and 0.4 mW in the sensor | sign-off power |
 | Routing | M1 to M7, M8 and M9 power only | M2 to M7, 0 router violations | sign-off routing |
-| DRC and LVS | no error beyond a stock block's | DRC pass (deck on 40 of 198 windows, only rules that stock blocks break too); LVS pass by tracing, the kit has no LVS deck | sign-off drc, lvs |
+| DRC and LVS | no error beyond a stock block's | DRC pass (deck on 40 of 198 windows; 25,766 markers only in 17 rules that stock blocks break too); LVS pass by tracing, the kit has no LVS deck | sign-off drc, lvs |
 | Scan | 15 core chains and 1 ring chain, shift through every chain | 16 chains, 6,506 flops, every pattern passes on the final netlist | `scripts/scan_shift.py` |
 | Unknowns after reset | no control output unknown | none on the RTL and the final netlist | `scripts/reset_x.py` |
 | Coverage | 90% of lines and branches | 100% lines, 99.3% branches; mutants 96.7%, 100% in control | sign-off coverage, in CI |
-| Hand-off views | read back at a test level | abstract placed and 16 of 16 sampled pins routed; Liberty within 1.34 ps of the netlist at 24 ports and three corners; each of three bad views fails | `make views-test`, `make views-test-bad` |
+| Hand-off views | read back at a test level | abstract placed and 16 of 16 sampled pins routed; Liberty within 1.14 ps of the netlist at 24 ports and three corners; each of three bad views fails | `make views-test`, `make views-test-bad` |
 
 ## RTL freeze
 
-The RTL is frozen at commit 0cf326f. From there on a change to `rtl/` needs a reason from a report, a review finding or a failing test, which its commit message and its run record name. The change then goes into `rtl/` itself and the whole flow is run again from synthesis. The flow scripts and constraints keep changing while timing, power and DRC are closed. A patch scheme with its own sign-off configuration is kept for changes after the release, and none is in use. Run 8 is the frozen RTL; no RTL change has been made since.
+The RTL is frozen at commit 0cf326f. From there on a change to `rtl/` needs a reason from a report, a review finding or a failing test, which its commit message and its run record name. The change then goes into `rtl/` itself and the whole flow is run again from synthesis. The flow scripts and constraints keep changing while timing, power and DRC are closed. A patch scheme with its own sign-off configuration is kept for changes after the release, and none is in use. Runs 8 to 11 are the frozen RTL; no RTL change has been made since.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model and its cases, the RTL and its self-checking bench (eleven runs; coverage and mutants in CI), the constraints for `func` and `shift`, and the flow from synthesis to a routed, filled database with DEF, netlist, SPEF, GDS and the hand-off views, which are read back into a test level of their own. Since run 6 the power grid, the sensor's grid, the bank placement, the clock tree below the clock gates, the scan order, the read clock gates' timing and the global route's wire estimate were each fixed at their cause (`runs/05_closure.rst`). The project's own checks of scan, reset, SLVT, sensor placement, clocks, IR at the sensor and throttle timing pass on run 8; on run 9 all of them were run and pass (scan shift through 16 chains of 6,506 flops). Each is seen to fail on a bad input (`make check-scripts-bad`, in CI).
+Closed: the specification (`doc/`), the reference model and its cases, the RTL and its self-checking bench (eleven runs; coverage and mutants in CI), the constraints for `func` and `shift`, and the flow from synthesis to a routed, filled database with DEF, netlist, SPEF, GDS and the hand-off views, which are read back into a test level of their own. Since run 6 the power grid, the sensor's grid, the bank placement, the clock tree below the clock gates, the scan order, the read clock gates' timing and the global route's wire estimate were each fixed at their cause (`runs/05_closure.rst`), the global route stage repairs in rounds (`runs/06_repair_rounds.rst`), and it now holds 8 ps more margin at the payload macros' clock pins (`runs/07_release.rst`). Hold, which run 9 missed by 2.1 ps, passes. The project's own checks of scan, reset, SLVT, sensor placement, clocks, IR at the sensor, throttle timing and the views pass on run 11, and each is seen to fail on a bad input (`make check-scripts-bad`, in CI).
 
 Open, each listed in `signoff/pending`:
 
-- Setup in the W stage, -1.8 ps at one endpoint (run 8: -20.5 ps at 58). The global route stage now repairs in two rounds and ends at +15.2 ps, and the routed wires take 17 ps of that on this path.
-- Hold, -2.1 ps at one payload macro read address pin in bank 1, which the read clock gates' delay made hold-critical; the routed wires took more than the 10 ps hold margin there.
-- Slew at 12 pins at SS, on nets that the global route stage's last incremental route lengthened.
-- The routed-database ECO stage (`make eco`) repairs all three by its own estimate (10 cells), but its routing of the changed nets and their neighbours did not converge in run 9 (212 violations from the 11th pass on), so it is not in the chain to the GDS.
-- Release 1.0 has not been made. It needs a `make signoff` from a clean checkout that reproduces run 9's recorded figures, and a release note.
+- Setup in the W stage, -4.8 ps at 8 endpoints, from the head pointer copy of slot 3 into bank 1. Four routed attempts (runs 6, 8, 9 and 11) took it from -41.4 ps to between -1.8 and -4.8 ps. The routed wires take up to 34 ps from the global route's estimate at register inputs, beyond the stage's 15 ps margin.
+- Slew at 3 pins of one net at SS, 12 ps over the limit.
+- The routed-database ECO stage (`make eco`) repairs both by its own count with three changed cells, but it is not in the chain to the GDS. Routing only the changed nets left 233 spacing violations, and routing every net again from its guides ended clean but moved the W stage to -20.6 ps and left 61 pins over the slew limit (`runs/07_release.rst`).
+- Run 11, the release run, started from a clean clone of commit 76f7f3c and was moved to commits e308231 and 033e792 before its ECO and final stages, which are the only stages that those commits change. A `make signoff` from a clean clone of the release commit in one piece has not been run.
 
 Known weaknesses:
 
@@ -80,7 +79,7 @@ The test command is `make ci`. It runs the model's tests and case check, the uni
 | `make views-test` | the views read back: the abstract placed and routed to at a test level, the Liberty against the netlist and SPEF at SS, TT and FF |
 | `make views-test-bad` | the views test on a moved pin, a scaled arc and an SDC that sources a tool's file, each of which must fail it |
 | `make views-tables` | the pin, clock, feed point and scan tables of the integration notes, from the views |
-| `make eco` | the routed-database ECO stage: timing repair, then detailed routing of the changed nets and their neighbours' nets (not in the chain to the GDS) |
+| `make eco` | the routed-database ECO stage: timing repair, then detailed routing of every net from its guides (not in the chain to the GDS) |
 | `make ci` | the checks above |
 | `make scan-sim`, `make reset-x` | scan shift through every chain and the four-state reset run on the final netlist |
 | `make check-slvt`, `check-sensor`, `report-clock`, `check-ir-sensor`, `check-throttle` | the project's checks on the final database and the last sign-off run |
@@ -88,7 +87,7 @@ The test command is `make ci`. It runs the model's tests and case check, the uni
 | `make picture`, `make picture-routed`, `make drop-map` | the pictures in `runs/`, from `PLACED_PICTURE_DB` and `ROUTED_PICTURE_DB` when given |
 | `make bank-placement` | each bank's cells and matrix registers against its macro column, and the sensor's distance from the matrix centre, on `PLACED_DB` |
 
-Stages are redone when the content of their inputs changes. `build/` may be a link to a cache folder. A full build to the GDS takes about three hours on this machine (run 8: placement 23 minutes, clock tree 8, global route with repair 46, detailed routing 57 on 14 threads), and the complete `signoff` run about half an hour. `make route` and `make signoff` take their thread count from `THREADS`, which must be 14 or more for the router to use 14.
+Stages are redone when the content of their inputs changes. `build/` may be a link to a cache folder. A full build to the GDS takes about 80 minutes on this machine with 14 threads (run 10: synthesis and placement 10 minutes, clock tree 4, global route with repair 35, detailed routing 31), and `make signoff` then adds about 15 minutes for the views, `signoff run` and the project's own checks (run 11). `make route` and `make signoff` take their thread count from `THREADS`, which must be 14 or more for the router to use 14.
 
 ## Layout of the repository
 
