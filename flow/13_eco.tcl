@@ -189,22 +189,12 @@ foreach net [$block getNets] {
   }
 }
 
-# Destroy every signal wire and keep the guides
-# With the guides of unchanged nets removed and their wires kept, the router
-# cannot rip those nets up, and run 10's ECO stayed at 233 M1 and M2 spacing
-# violations beside the changed nets from its first pass on. Every net is
-# therefore routed again from its global route guides, as in the routing stage.
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-
-# Route every net
-# The router's result does not depend on its thread count.
+# Route the changed nets
+# Every other net keeps its guides and wires, so that the router can rip up
+# the neighbours it must. With the other nets' guides removed it could not,
+# and stayed at 233 spacing violations on run 10; with every wire destroyed
+# it gave 35,454 other nets new wires on run 11. The router's result does
+# not depend on its thread count.
 set route_thread_count 14
 set_thread_count [expr {min($route_thread_count, $::env(THREADS))}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \

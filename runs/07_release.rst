@@ -99,6 +99,8 @@ The ECO stage times the routed database on its own extraction, repairs slew, set
      - 0 violations after 7 passes in 29 minutes, and one open net: the new buffer's output had no guides, because the incremental global route started after the repair
    * - incremental global route started ahead of the repair (commit e308231), run 11
      - 0 violations after 7 passes in 28 minutes (peak 25.3 GB), every net routed; 35,454 nets other than the 9 changed ones came out with different wires
+   * - every net keeps its guides and every other net its wires (commit after the release), on run 10's routed database
+     - 0 violations after 4 passes in 16 minutes (337 after the first), every net routed; 122 other nets routed again
 
 The stage stops before detailed routing on any signal net without guides. That check was run on the second version's order and failed on the buffer's net (``eco: 1 nets have no global route guides, first net25772``); with the third order the net has 16 guides. ``flow/13_eco.sh`` runs the stage again with each pin that the router reports without an access point (DRT-1231), at most four times; no run has reached that case yet.
 
@@ -111,7 +113,18 @@ Routed again from its guides, the block did not keep its timing. The final stage
    flow: hold WNS at fast (ps): 7.9
    flow: slew and capacitance violations: 61
 
-Three changed cells and one new net gave 35,454 nets new wires, and the W stage's paths and the slew of long nets moved with them. Why the router changed nets far from the changed cells was not looked into. The ECO stage therefore stays out of the chain to the GDS (commit 67e175e): the final stage opens the routed database, and ``make eco`` still builds the stage. An ECO that keeps the other wires needs the router to rip up their neighbours, which it does only for nets with guides, and that version has not been tried.
+Three changed cells and one new net gave 35,454 nets new wires, and the W stage's paths and the slew of long nets moved with them. Why the router changed nets far from the changed cells was not looked into. The ECO stage therefore stays out of the chain to the GDS (commit 67e175e): the final stage opens the routed database, and ``make eco`` still builds the stage.
+
+The fourth version, tried after the release run on run 10's database (which equals run 11's), keeps every net's guides and every other net's wires, so that the router may rip up only the neighbours that it must. It routed clean with 122 other nets changed, and the final stage on it measured:
+
+.. code-block:: text
+
+   flow: setup WNS at slow (ps): -12.4
+   flow: setup TNS at slow (ps): -62.5
+   flow: hold WNS at fast (ps): 8.4
+   flow: slew and capacitance violations: 0
+
+Slew is closed there, but the stage's repair ended at +8.1 ps by its own count and the extracted block shows -12.4 ps. The worst path runs through ``_56508_``, one of the two gates that the repair resized and whose pins it swapped, which takes 153 ps on the extracted wires. Every net on a changed cell is routed again, among them the nets of 35 and 36 pins on that gate's inputs, and the repair timed those nets on their old wires. This version is now the ECO stage, still out of the chain, and an ECO repair that leaves high-fanout nets alone is the next step.
 
 Sign-off
 --------
@@ -169,4 +182,4 @@ A Makefile fault showed on the way. The GDS depended only on the final DEF, whic
 What is left
 ------------
 
-Setup misses by 4.8 ps at 8 endpoints in the W stage, and one net misses the slew limit by 12 ps at SS. Four routed attempts on setup (runs 6, 8, 9 and 11) took the miss from -41.4 ps to between -1.8 and -4.8 ps, so it stays listed with its best figure. The margins at the payload macros closed hold, and the last slew repair took the slew misses from 41 pins over three corners to 3 pins at SS. Closing the rest on the routed database needs an ECO whose routing keeps the other nets' wires, which has not been tried. Not checked on run 11: the DRC deck on the other 158 windows, and a ``make signoff`` of one commit from an empty build folder in one piece.
+Setup misses by 4.8 ps at 8 endpoints in the W stage, and one net misses the slew limit by 12 ps at SS. Four routed attempts on setup (runs 6, 8, 9 and 11) took the miss from -41.4 ps to between -1.8 and -4.8 ps, so it stays listed with its best figure. The margins at the payload macros closed hold, and the last slew repair took the slew misses from 41 pins over three corners to 3 pins at SS. An ECO whose routing keeps the other nets' wires routes clean and closes slew, but its repair, timed on estimates for the nets it changes, lost setup on them. Not checked on run 11: the DRC deck on the other 158 windows, and a ``make signoff`` of one commit from an empty build folder in one piece.

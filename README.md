@@ -47,7 +47,7 @@ Open, each listed in `signoff/pending`:
 
 - Setup in the W stage, -4.8 ps at 8 endpoints, from the head pointer copy of slot 3 into bank 1. Four routed attempts (runs 6, 8, 9 and 11) took it from -41.4 ps to between -1.8 and -4.8 ps. The routed wires take up to 34 ps from the global route's estimate at register inputs, beyond the stage's 15 ps margin.
 - Slew at 3 pins of one net at SS, 12 ps over the limit.
-- The routed-database ECO stage (`make eco`) repairs both by its own count with three changed cells, but it is not in the chain to the GDS. Routing only the changed nets left 233 spacing violations, and routing every net again from its guides ended clean but moved the W stage to -20.6 ps and left 61 pins over the slew limit (`runs/07_release.rst`).
+- The routed-database ECO stage (`make eco`) repairs both by its own count with three changed cells, but it is not in the chain to the GDS. Routing every net again from its guides ended clean but moved the W stage to -20.6 ps (run 11). The stage now keeps every other net's wires, routes clean with 122 neighbouring nets changed and closes slew, but the nets that its repair changed cost setup, which ends at -12.4 ps (`runs/07_release.rst`).
 - Run 11, the release run, started from a clean clone of commit 76f7f3c and was moved to commits e308231 and 033e792 before its ECO and final stages, which are the only stages that those commits change. A `make signoff` from a clean clone of the release commit in one piece has not been run.
 
 Known weaknesses:
@@ -69,7 +69,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 ## Use
 
-The test command is `make ci`. It runs the model's tests and case check, the unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching, the floorplan check with its bad case, `signoff run --early` on the placed database, and every project check on its bad input, and ends with a line of passed and failed steps. On a fresh clone of commit 89d31e1 all eleven steps passed in about 35 minutes, beside other flow runs.
+The test command is `make ci`. It runs the model's tests and case check, the unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching, the floorplan check with its bad case, `signoff run --early` on the placed database, and every project check on its bad input, and ends with a line of passed and failed steps. On a fresh clone of commit 2bd69d9 all eleven steps passed in 24 minutes, beside other flow runs.
 
 | Command | Result |
 | --- | --- |
@@ -79,7 +79,7 @@ The test command is `make ci`. It runs the model's tests and case check, the uni
 | `make views-test` | the views read back: the abstract placed and routed to at a test level, the Liberty against the netlist and SPEF at SS, TT and FF |
 | `make views-test-bad` | the views test on a moved pin, a scaled arc and an SDC that sources a tool's file, each of which must fail it |
 | `make views-tables` | the pin, clock, feed point and scan tables of the integration notes, from the views |
-| `make eco` | the routed-database ECO stage: timing repair, then detailed routing of every net from its guides (not in the chain to the GDS) |
+| `make eco` | the routed-database ECO stage: timing repair, then detailed routing of the changed nets, with the other nets' wires kept (not in the chain to the GDS) |
 | `make ci` | the checks above |
 | `make scan-sim`, `make reset-x` | scan shift through every chain and the four-state reset run on the final netlist |
 | `make check-slvt`, `check-sensor`, `report-clock`, `check-ir-sensor`, `check-throttle` | the project's checks on the final database and the last sign-off run |
