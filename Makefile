@@ -179,6 +179,99 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/klayout.lyt
 		|| (tail -20 $(BUILD)/logs/final_gds.log; exit 1)
 	@grep -n "ERROR" $(BUILD)/logs/final_gds.log && exit 1 || echo "gds: wrote $@"
 
+# Functional ECO on the released layout
+# Release 1.0 is built above from the RTL and scripts as they were released.
+# The ECO applies the patches in eco/ to a copy of the sources, synthesizes
+# the copy, and changes release 1.0's routed database by script. Its later
+# stages are the flow's own, run in the ECO's build folder.
+ECO = build/eco
+ECO_TREE = $(ECO)/tree
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCE_FOLDERS = rtl tb views tests
+ECO_LIBS = $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | FLOW_HOME=$(FLOW_HOME) tclsh)
+ECO_RTL = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_TREE)/design.json"))["files"]))')
+ECO_STAGE = BUILD=$(ECO) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log $(ECO)/logs/$(1).log flow/$(1).tcl
+ECO_OLD = -o $(ECO)/final.odb -o $(ECO)/final.def -o $(ECO)/final.v
+
+.PHONY: eco-tree eco-synth eco-logic eco-route eco-final eco-handoff signoff-1.0
+
+eco-tree: $(ECO_TREE)/design.json
+eco-synth: $(ECO)/1_synth.v
+eco-logic: $(ECO)/11_eco_logic.odb
+eco-route: $(ECO)/12_route.odb
+eco-final: $(ECO)/final.odb
+eco-handoff: $(ECO)/handoff.done
+
+# The ECO's own rules, left out of the make run below that writes its views
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO)))
+
+# Patch a copy of the sources
+$(ECO)/tree.inputs: FORCE
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	@$(STAMP) $@ design.json $(ECO_PATCHES) $$(find $(ECO_SOURCE_FOLDERS) -type f -not -path '*/__pycache__/*' | sort)
+
+$(ECO_TREE)/design.json: $(ECO)/tree.inputs
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp -r $(ECO_SOURCE_FOLDERS) design.json $(ECO_TREE)/
+	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 -s -d $(ECO_TREE) < $$patch || exit 1; done
+	$(PYTHON) eco/tree_design.py $(ECO_TREE)
+
+# Synthesize the patched RTL with the flow's own script
+$(ECO)/1_synth.inputs: $(ECO_TREE)/design.json FORCE
+	@$(STAMP) $@ flow/1_synth.tcl flow/abc.script $(SETTINGS) $(ECO)/tree.inputs
+
+$(ECO)/1_synth.v: $(ECO)/1_synth.inputs
+	BUILD=$(ECO) RTL_FILES="$(ECO_RTL)" $(YOSYS) -q -c flow/1_synth.tcl -l $(ECO)/logs/1_synth.log
+
+# Change the logic of the routed database
+$(ECO)/11_eco_logic.inputs: $(BUILD)/final.odb $(ECO)/1_synth.v FORCE
+	@$(STAMP) $@ eco/eco_logic.py $(BUILD)/final.odb $(BUILD)/1_synth.v $(ECO)/1_synth.v $(BUILD)/chains_cts/*.txt
+
+$(ECO)/11_eco_logic.odb: $(ECO)/11_eco_logic.inputs
+	$(OPENROAD) -python -no_splash -exit eco/eco_logic.py --start $(BUILD)/final.odb \
+		--old-netlist $(BUILD)/1_synth.v --new-netlist $(ECO)/1_synth.v --liberty $(ECO_LIBS) \
+		--chains $(BUILD)/chains_cts --out $@ --work $(ECO) > $(ECO)/logs/11_eco_logic.log 2>&1 \
+		|| (tail -20 $(ECO)/logs/11_eco_logic.log; exit 1)
+	@grep -v "^eco_logic:   " $(ECO)/logs/11_eco_logic.log | grep "^eco_logic:"
+
+# Route the changed nets
+$(ECO)/12_route.inputs: $(ECO)/11_eco_logic.odb FORCE
+	@$(STAMP) $@ eco/eco_route.tcl flow/report_routed.tcl $(LOAD_ROUTE) $(SDC) $(SENSOR_VIEWS) $< \
+		$(ECO)/eco_cells.txt $(ECO)/eco_nets.txt
+
+$(ECO)/12_route.odb: $(ECO)/12_route.inputs
+	BUILD=$(ECO) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log $(ECO)/logs/12_eco_route.log eco/eco_route.tcl
+
+# Extract, swap threshold voltages and fill with the flow's stages
+$(ECO)/13_extract.inputs: $(ECO)/12_route.odb FORCE
+	@$(STAMP) $@ flow/13_extract.tcl $(LOAD_ROUTE) $<
+
+$(ECO)/12_route.spef: $(ECO)/13_extract.inputs
+	$(call ECO_STAGE,13_extract)
+
+$(ECO)/13_vt_swap.inputs: $(ECO)/12_route.odb $(ECO)/12_route.spef FORCE
+	@$(STAMP) $@ flow/13_vt_swap.tcl flow/report_routed.tcl $(LOAD_ROUTE) $(SDC) $(SENSOR_VIEWS) $< $(ECO)/12_route.spef
+
+$(ECO)/13_vt_swap.odb: $(ECO)/13_vt_swap.inputs
+	$(call ECO_STAGE,13_vt_swap)
+
+$(ECO)/final.inputs: $(ECO)/13_vt_swap.odb FORCE
+	@$(STAMP) $@ flow/14_final.tcl flow/report_routed.tcl $(LOAD_ROUTE) $(SDC) $(SENSOR_VIEWS) $<
+
+$(ECO)/final.odb: $(ECO)/final.inputs
+	$(call ECO_STAGE,14_final)
+
+# Stream the GDS and write the views of the ECO's database
+# The targets above own the ECO's database, so the flow's rules run with it
+# marked old and everything after it is written again.
+$(ECO)/handoff.done: $(ECO)/final.odb
+	rm -rf $(ECO)/final.gds $(ECO)/views $(ECO)/views_work
+	$(MAKE) BUILD=$(ECO) $(ECO_OLD) gds views
+	touch $@
+
+endif
+
 # Hand-off views
 # Each Liberty view is written in a session with its corner alone, which
 # also measures the clock arrival at every register at that corner. The
@@ -284,8 +377,9 @@ scan-sim: $(BUILD)/final.v
 	$(PYTHON) scripts/scan_shift.py --netlist $< --chains $(BUILD)/chains_cts --work $(BUILD)/scan_shift
 
 # Four-state reset on the RTL and the final netlist
+DESIGN ?= design.json
 reset-x: $(BUILD)/final.v
-	$(PYTHON) scripts/reset_x.py --rtl --netlist $< --work $(BUILD)/reset_x
+	$(PYTHON) scripts/reset_x.py --rtl --design $(DESIGN) --netlist $< --work $(BUILD)/reset_x
 
 # Bad inputs: each check must fail on its own, and this target passes only
 # when every one does
@@ -310,7 +404,12 @@ check-scripts-bad: $(BAD_DB)
 
 # Full sign-off: every stage to GDS and the views, the command, and the
 # project's own checks of the targets that the command does not measure
-signoff: gds views
+signoff: $(ECO)/handoff.done
+	BUILD=$(ECO) SIGNOFF_CONFIG=signoff/issue_scheduler_eco.toml SIGNOFF_OUT=build/signoff/issue_scheduler-eco \
+		DESIGN=$(ECO_TREE)/design.json MAKE_OLD="$(ECO_OLD)" bash scripts/run_signoff.sh
+
+# Release 1.0 as it was signed off
+signoff-1.0: gds views
 	bash scripts/run_signoff.sh
 
 signoff-ci:

@@ -174,7 +174,8 @@ def report(name, results):
 
 def main():
     parser = argparse.ArgumentParser(description="Four-state simulation of the top after reset.")
-    parser.add_argument("--rtl", action="store_true", help="simulate the RTL of design.json")
+    parser.add_argument("--rtl", action="store_true", help="simulate the RTL of the design description")
+    parser.add_argument("--design", default="design.json", help="design description that names the RTL")
     parser.add_argument("--netlist", action="append", default=[], help="simulate a gate netlist as well")
     parser.add_argument("--no-reset", action="store_true", help="never assert the resets (must fail)")
     parser.add_argument("--work", default="build/reset_x", help="folder for models and logs")
@@ -185,7 +186,7 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     runs = []
     if args.rtl or not args.netlist:
-        design = json.load(open("design.json"))
+        design = json.load(open(args.design))
         runs.append(("rtl", design["files"]))
     for netlist in args.netlist:
         runs.append((os.path.splitext(os.path.basename(netlist))[0], [netlist]))

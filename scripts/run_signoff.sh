@@ -4,6 +4,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 jobs=${THREADS:-8}
+config=${SIGNOFF_CONFIG:-signoff/issue_scheduler.toml}
+out=${SIGNOFF_OUT:-build/signoff/issue_scheduler}
+make_old=${MAKE_OLD:-}
 results=()
 failed=0
 
@@ -22,18 +25,18 @@ check() {
 
 # Sign-off's own verdict comes first, because the checks below read its
 # parasitics, voltage files and bench figures
-check "signoff run" signoff run signoff/issue_scheduler.toml -j "$jobs" -D flow="${BUILD:-build/flow}"
-verdict=$(python3 -c 'import json; print(json.load(open("build/signoff/issue_scheduler/report.json"))["verdict"])' 2>&1)
+check "signoff run" signoff run "$config" -j "$jobs" -D flow="${BUILD:-build/flow}"
+verdict=$(python3 -c "import json; print(json.load(open('$out/report.json'))['verdict'])" 2>&1)
 echo "signoff: verdict SIGNOFF $verdict"
 
-check scan-sim make scan-sim
-check reset-x make reset-x
-check check-slvt make check-slvt
-check check-sensor make check-sensor
-check report-clock make report-clock
-check check-ir-sensor make check-ir-sensor
-check check-throttle make check-throttle
-check views-test make views-test
+check scan-sim make $make_old SIGNOFF_OUT="$out" scan-sim
+check reset-x make $make_old SIGNOFF_OUT="$out" reset-x
+check check-slvt make $make_old SIGNOFF_OUT="$out" check-slvt
+check check-sensor make $make_old SIGNOFF_OUT="$out" check-sensor
+check report-clock make $make_old SIGNOFF_OUT="$out" report-clock
+check check-ir-sensor make $make_old SIGNOFF_OUT="$out" check-ir-sensor
+check check-throttle make $make_old SIGNOFF_OUT="$out" check-throttle
+check views-test make $make_old SIGNOFF_OUT="$out" views-test
 
 echo "signoff: summary"
 printf '  %s\n' "${results[@]}"
