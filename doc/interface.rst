@@ -339,11 +339,15 @@ Fill bus
 Register ring
 -------------
 
-A ring packet is one ``ring_clk`` cycle with ``valid`` high. The other fields of ``ring_out`` have no meaning while ``ring_out_valid`` is low, and they are unknown after a reset until the first packet leaves, because their register is loaded only with a packet. A request has ``ack`` 0, a ``write`` bit, a 12-bit address and 32 bits of write data. This node answers addresses ``0x300`` to ``0x3FF`` and forwards every other packet, and every response (``ack`` 1), unchanged and one ``ring_clk`` cycle later. A request to this node is taken off the ring and answered by one response packet with ``ack`` 1, the request's address, the read data (0 for a write), and ``write`` 1 when the access failed or 0 when it succeeded. The response leaves a few ``ring_clk`` cycles after the request, because the registers behind it are in the core domain.
+A ring packet is one ``ring_clk`` cycle with ``valid`` high. The other fields of ``ring_out`` have no meaning while ``ring_out_valid`` is low, and they are unknown after a reset until the first packet leaves, because their register is loaded only with a packet. A request has ``ack`` 0, a ``write`` bit, a 12-bit address and 32 bits of write data. This node answers addresses ``0x300`` to ``0x3FF`` and forwards every other packet, and every response (``ack`` 1), unchanged and one ``ring_clk`` cycle later. A request to this node is taken off the ring and answered by one response packet with ``ack`` 1, the request's address, the read data (0 for a write), and ``write`` 1 when the access failed or 0 when it succeeded. A response from a core-side register leaves within 10 ``ring_clk`` cycles plus 8 ``core_clk`` cycles after the edge at which the request was taken, because the register is in the core domain. A response from the ring domain leaves one ``ring_clk`` cycle after the request.
 
-The ring master keeps one packet outstanding and waits for it to return before it sends the next, so a forwarded packet never meets a response of this node. An address whose two low bits are not zero fails. The crossing to the core domain needs ``core_clk`` at least as fast as ``ring_clk``, which holds in both modes.
+The ring master keeps one packet outstanding and waits for it to return before it sends the next, so a forwarded packet never meets a response of this node. An address whose two low bits are not zero fails. The crossing to the core domain works at any ratio of ``core_clk`` to ``ring_clk``, so you can trim the sensor while ``core_clk`` runs slow or is being brought up. A core-side access waits for ``core_clk``, and its response does not leave while ``core_clk`` is stopped.
 
-A core reset is seen in the ring domain at once. An access that is open when it starts fails, and so does an access to a core-side register taken up to the fourth ``ring_clk`` edge after the core domain leaves reset. An access whose core side had already completed less than about three ``ring_clk`` cycles before the reset may still succeed, because it took effect before the reset cleared the register.
+A core reset is seen in the ring domain at once. An access to a core-side register that is open when ``core_rst_n`` falls normally fails. One response leaves with ``write`` 1 and data 0, and the access has no effect after the reset. If the core side had completed the access just before the reset, its response can still report success, but only if it is on ``ring_out`` by the third ``ring_clk`` edge after ``core_rst_n`` falls. That access took effect before the reset cleared the register. An access to a core-side register taken up to the fourth ``ring_clk`` edge after the core domain leaves reset fails, and one taken from the fifth edge on is performed.
+
+A ring reset ends every open access without a response, so you must send it again. The core side stops at once when ``ring_rst_n`` falls. An open access took effect if the core side had performed it before then, and otherwise it never takes effect. If a write to CONTROL or TRIM was open, read the register back and write it again if it differs, because a ring reset that falls at the ``core_clk`` edge that performs the write can leave some bits written and others not. The first cycle after the ring reset takes a request as usual. The core side resumes at the third ``core_clk`` edge after the ring domain leaves reset, so the response to a core-side access taken before then can leave up to 4 ``core_clk`` cycles later than the bound above. It sees the outcome of the access that was open at the reset.
+
+When both domains are in reset, the open access gets no response and has no effect after the reset. After the ring domain leaves reset, both rules above apply. An access to a core-side register fails if it is taken up to the fourth ``ring_clk`` edge after the core domain leaves reset, and otherwise it is performed once the core side has resumed.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +407,7 @@ Each clock domain has its own reset pin, synchronized in its own domain. Asserti
      - the ring node's registers and any open request
    * - other domain
      - the ring keeps running: packets are forwarded, ID is answered, core-side registers fail
-     - the core keeps scheduling; an access that was open gets no response, and a write may or may not have taken effect
+     - the core keeps scheduling; the core side of the ring stops at once, and an open access gets no response
 
 After a core reset, the outside must not return a load completion for a load that was issued before the reset.
 
@@ -445,6 +449,10 @@ Where requests meet
    * - a ring access during a core reset
      - ID succeeds; core-side registers fail
    * - a ring access open when the core resets
-     - the access fails and has no effect after the reset
+     - the access fails and has no effect after the reset, except that one the core side had completed just before can still succeed (Register ring)
    * - a ring reset while the core side is answering
-     - the core side completes or drops the access when it sees the request fall; no response is sent, so the master must read back a register it wrote
+     - no response is sent; the access took effect only if the core side performed it before ``ring_rst_n`` fell, so the master must read back a register it wrote
+   * - a ring access in the first cycle after a ring reset
+     - taken as usual; a core-side access waits until the core side resumes and sees the outcome of the access that was open at the reset
+   * - a ring reset and a core reset together
+     - the open access gets no response and has no effect; later core-side accesses follow the core reset rule

@@ -170,11 +170,46 @@ Clocks and resets
      - east edge
      - ``ring_node`` and its ``reset_sync``
 
-The two clocks are asynchronous. They meet only between ``ring_node`` and ``sensor_control``, which use a four-phase request and acknowledge handshake. The request and the acknowledge each pass through a ``synchronizer`` on the receiving side, and the address, write data and read data that they qualify are held stable until the handshake has moved on. Every path between the domains is bounded by a maximum delay of one ``core_clk`` period. This keeps the held data settled before the synchronized request or acknowledge can be seen.
+The two clocks are asynchronous, and the register ring must work at any ratio of the two, because the sensor is trimmed through it while ``core_clk`` runs slow or is being brought up. The clocks meet only between ``ring_node`` and ``sensor_control``, which use a four-phase request and acknowledge handshake. ``ring_node`` raises ``req_q`` for a request it has taken, and ``sensor_control`` performs the access and raises ``ack_q``. ``ring_node`` then takes the read data and drops ``req_q``, and ``sensor_control`` drops ``ack_q``. Every step waits for the last step of the other side, so the handshake itself does not depend on the clock ratio. The address, write data and read data are held stable from before the request or acknowledge that qualifies them until the handshake has moved on. Every path between the domains is bounded by a maximum delay of one ``core_clk`` period. This keeps the held data settled before the synchronized request or acknowledge can be seen.
+
+The sign-off crossing check must find exactly these crossings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - ``req_q`` in ``ring_node``
+     - ``u_req_sync`` in ``sensor_control``
+     - synchronizer
+   * - ``held_write_q``, ``held_word_q``, ``held_data_q`` in ``ring_node``
+     - ``access`` and the CONTROL, TRIM, ``rdata`` and ``error`` registers in ``sensor_control``
+     - qualified data, enabled by ``req_seen``
+   * - ``ack_q`` in ``sensor_control``
+     - ``u_ack_sync`` in ``ring_node``
+     - synchronizer
+   * - ``rdata``, ``error`` in ``sensor_control``
+     - ``held_data_q``, ``held_error_q`` in ``ring_node``
+     - qualified data, enabled by ``ack_seen`` through ``capture``
+   * - ``core_reset_n`` from ``u_core_reset_sync``
+     - ``u_core_reset_capture`` in ``ring_node``
+     - reset
+   * - ``ring_reset_n`` from ``u_ring_reset_sync``
+     - ``u_ring_reset_capture`` in ``sensor_control``
+     - reset
 
 Each reset pin is synchronized in its own domain by ``reset_sync``, which asserts asynchronously and releases synchronously. It is built from the kit's DFFASRHQNx1, is kept out of the scan chains and is bypassed by ``test_mode``. Its output is used as a synchronous reset everywhere else, because the kit's scan flip-flops have no asynchronous reset. It also gates the ports directly, so a port takes nothing from the moment its reset pin falls until the release latency given in the interface has passed.
 
-A reset of one domain leaves the other running. A reset clears only the request or acknowledge flop of the crossing, never the held address or data. The core reset is captured in the ring domain by a flop that is set asynchronously and held until ``ring_node`` drops its request. An access open during a core reset therefore fails even when the whole reset lies between two ``ring_clk`` edges. After its own reset, ``sensor_control`` must see the request low before it accepts one, so a request left high from before the reset is never taken as a new one.
+A reset of one domain leaves the other running, and each side learns of the reset of the other at once through a ``reset_sync`` of its own with ``test_mode`` tied low. ``u_core_reset_capture`` in ``ring_node`` takes ``core_reset_n`` into the ``ring_clk`` domain as ``core_held_n``, and ``u_ring_reset_capture`` in ``sensor_control`` takes ``ring_reset_n`` into the ``core_clk`` domain as ``ring_held_n``. A reset never clears the held address or data.
+
+On a core reset, ``ring_node`` stops raising requests as soon as ``core_held_n`` falls. It fails the open access once ``core_running``, which is ``core_held_n`` through ``u_core_running_sync``, is low. An access open during a core reset therefore fails even when the whole reset lies between two ``ring_clk`` edges. After the reset, ``sensor_control`` sets ``armed_q`` only once it has seen the request low, so a request left high from before the reset is never taken as a new one.
+
+On a ring reset, ``ring_node`` clears ``busy_q``, ``req_q`` and ``done_q``, and it can take a new request and load the held registers in its first cycle after the reset. ``sensor_control`` performs an access only while ``ring_held_n`` is high, which holds the core side from the moment ``ring_rst_n`` falls until the second ``core_clk`` edge after ``ring_reset_n`` rises. The gate is needed because with a slow ``core_clk`` the first ``core_clk`` edge after a ring reset can come after the held registers have taken the new request, while ``u_req_sync`` still shows the old request high. Without it, that edge performs the old request with the new address and data and sends an acknowledge that ``ring_node`` takes for the new one. The hold also refills ``u_req_sync``, so the first ``req_seen`` that the core side acts on was sampled after ``req_q`` was cleared. An ``ack_q`` left high from before the reset drops when ``sensor_control`` sees the request low, and ``ring_node`` raises no new request until ``ack_seen`` is low, so both sides resume in step.
+
+Note that ``ring_held_n`` falls asynchronously into the access enable. A ring reset that falls within the setup window of the ``core_clk`` edge that performs a write can leave CONTROL or TRIM partly written. The interface therefore has the master read back a register whose write was open at a ring reset.
+
+For the ECO on the routed layout, the change is one ``reset_sync`` (two DFFASRHQNx1 in the ``core_clk`` domain) and one more input on the AND that forms ``access``. Every existing register keeps its name, ``ring_node`` is unchanged, and no synchronizer or block port is added. ``sensor_control`` gains the input ``ring_reset_n``, which ``issue_scheduler`` wires from ``u_ring_reset_sync``. Like every reset synchronizer, the two new flip-flops are kept out of the scan chains, so the chain lengths do not change.
 
 Modes and scan
 --------------
