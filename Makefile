@@ -187,20 +187,29 @@ VIEWS = $(BUILD)/views
 VIEWS_WORK = $(BUILD)/views_work
 VIEW_CORNERS = ss tt ff
 
-# The model is written without the driving cells and loads, which are added
-# back to measure the insertion delays.
+# The model and its clock-to-output times are measured without the driving
+# cells, loads and derates, which are added back to measure the insertion
+# delays.
 $(VIEWS_WORK)/func_views.sdc: constraints/func.sdc
 	@mkdir -p $(VIEWS_WORK) $(VIEWS)
-	grep -v -e "^set_driving_cell" -e "^set_load" $< > $@
+	grep -v -e "^set_driving_cell" -e "^set_load" -e "^set_timing_derate" $< > $@
 $(VIEWS_WORK)/func_boundary.sdc: constraints/func.sdc
 	@mkdir -p $(VIEWS_WORK)
-	grep -e "^set_driving_cell" -e "^set_load" $< > $@
+	grep -e "^set_driving_cell" -e "^set_load" -e "^set_timing_derate" $< > $@
 
-$(VIEWS)/issue_scheduler_%.lib: $(BUILD)/final.odb $(VIEWS_WORK)/func_views.sdc $(VIEWS_WORK)/func_boundary.sdc \
-		flow/views_timing.tcl $(SENSOR_VIEWS)
+$(VIEWS)/issue_scheduler_%.lib $(VIEWS_WORK)/clock_to_output_%.txt: $(BUILD)/final.odb \
+		$(VIEWS_WORK)/func_views.sdc $(VIEWS_WORK)/func_boundary.sdc flow/views_timing.tcl $(SENSOR_VIEWS)
 	@mkdir -p $(BUILD)/logs
 	VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
 		-log $(BUILD)/logs/views_$*.log flow/views_timing.tcl
+
+# Early view of each corner, for hold and other min analysis
+# OpenSTA takes one clock-to-output arc per edge from a cell, so the early
+# arcs go in a library of their own, read with read_liberty -min.
+EARLY_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/issue_scheduler_$(corner)_early.lib)
+$(EARLY_LIBS): $(VIEWS)/issue_scheduler_%_early.lib: $(VIEWS)/issue_scheduler_%.lib \
+		$(VIEWS_WORK)/clock_to_output_%.txt flow/views_early.py
+	$(PYTHON) flow/views_early.py $< $(VIEWS_WORK)/clock_to_output_$*.txt --out $@
 
 $(VIEWS)/issue_scheduler.lef: $(BUILD)/final.odb flow/views_abstract.tcl
 	@mkdir -p $(VIEWS) $(BUILD)/logs
@@ -220,7 +229,7 @@ $(VIEWS)/issue_scheduler_func.sdc $(VIEWS)/issue_scheduler_shift.sdc: $(VIEWS)/i
 	$(PYTHON) flow/views_sdc.py $< --work $(VIEWS_WORK) --run $(abspath $(BUILD)/final.odb) --out $@
 
 views: $(addprefix $(VIEWS)/issue_scheduler, .gds .lef .v .spef _func.sdc _shift.sdc \
-	$(addsuffix .lib,$(addprefix _,$(VIEW_CORNERS))))
+	$(addsuffix .lib,$(addprefix _,$(VIEW_CORNERS)))) $(EARLY_LIBS)
 
 # Hand-off views read back at a test level
 # The test places the abstract in a top of its own and routes to it, and

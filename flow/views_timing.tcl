@@ -19,7 +19,7 @@ foreach lib [dict get $corner_libs $corner] {
 read_db $build/final.odb
 read_spef $build/final.spef
 
-# Read the functional constraints without driving cells and loads
+# Read the functional constraints without driving cells, loads and derates
 # A driving cell on the clock port would be counted into every arc of the
 # model, and a load on an output would be added to every load point of its
 # table. The core's own drivers and loads take their place where the block
@@ -32,12 +32,56 @@ write_timing_model -library_name issue_scheduler_$corner -cell_name issue_schedu
   $build/views/issue_scheduler_$corner.lib
 puts "views: wrote $build/views/issue_scheduler_$corner.lib"
 
+# Measure the earliest and latest clock-to-output times
+# write_timing_model keeps only the latest path to each output. The early
+# view moves each of its tables by the difference between the two. Both are
+# measured as the model measures the late one, from the clock edge on every
+# path at the output that the edge launches, and without derates.
+sta::worst_slack_cmd max
+set clock_ports [dict create]
+foreach clock [all_clocks] {
+  dict set clock_ports [get_name $clock] [get_full_name [lindex [get_property $clock sources] 0]]
+}
+set times [open $build/views_work/clock_to_output_$corner.txt w]
+foreach port [all_outputs] {
+  set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
+  set found [dict create]
+  foreach output_edge {rise fall} {
+    foreach side {min max} {
+      set paths [$vertex path_iterator $output_edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+
+        # Read the clock and its launching edge from the path's tag
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark]} continue
+        if {![dict exists $clock_ports $clock]} continue
+        set clock_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+
+        set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $clock_edge]}]]
+        set key [list $clock $clock_edge $output_edge]
+        if {[dict exists $found $key $side]} {
+          set time [tcl::mathfunc::$side $time [dict get $found $key $side]]
+        }
+        dict set found $key $side $time
+      }
+      $paths finish
+    }
+  }
+  dict for {key sides} $found {
+    lassign $key clock clock_edge output_edge
+    puts $times [format "%s %s %s %s %.5f %.5f" [get_full_name $port] [dict get $clock_ports $clock] \
+      $clock_edge $output_edge [dict get $sides min] [dict get $sides max]]
+  }
+}
+close $times
+puts "views: wrote $build/views_work/clock_to_output_$corner.txt"
+
 # Measure the registers' clock arrival as sign-off does
 # The hand-off constraints name, for each clock, the register whose arrival
 # is nearest the mean at every corner, as sign-off's at_mean_arrival does
 # with all corners loaded. Each corner writes its mean and the rising
 # arrival at every register here. The model above is already written, so
-# the drivers and loads added here do not reach it.
+# the drivers, loads and derates added here do not reach it.
 source $build/views_work/func_boundary.sdc
 set insertion [open $build/views_work/insertion_$corner.txt w]
 foreach clock {core_clk ring_clk} {

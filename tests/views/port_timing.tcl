@@ -16,12 +16,15 @@ foreach lib [concat [cell_libs LVT $upper] [cell_libs SLVT $upper] \
 }
 
 # Read the block's netlist or its model
+# The model's late view serves setup and other max analysis, and its early
+# view hold and other min analysis.
 if {$context eq "netlist"} {
   read_verilog $views/issue_scheduler.v
   link_design issue_scheduler
   read_spef $views/issue_scheduler.spef
 } else {
-  read_liberty $::env(MODEL_LIB)
+  read_liberty -max $::env(MODEL_LIB)
+  read_liberty -min $::env(MODEL_EARLY_LIB)
   read_verilog $::env(WRAPPER)
   link_design issue_scheduler_model
 }
@@ -46,6 +49,29 @@ proc port_slacks {ports} {
   return $found
 }
 set slacks [port_slacks $ports]
+
+# Write the hold slack at every port but the clocks
+# An input that reaches no cell has no edge in the timing graph, and OpenSTA
+# gives its own arrival as its slack, so it is written as untimed.
+set out [open $::env(HOLD_RESULT) w]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
+  if {[get_property $port direction] eq "input"} {
+    set edges [$vertex out_edge_iterator]
+  } else {
+    set edges [$vertex in_edge_iterator]
+  }
+  set slack [get_property $port slack_min]
+  if {![$edges has_next] || $slack eq "INF"} {
+    set slack none
+  } else {
+    set slack [format %.2f $slack]
+  }
+  $edges finish
+  puts $out "[get_full_name $port] $slack"
+}
+close $out
+puts "views_test: timing: wrote $::env(HOLD_RESULT)"
 
 # Add the OCV derates to the netlist and time it again
 if {$context eq "netlist"} {

@@ -37,6 +37,11 @@ python3 tests/cases/views_bad_arc.py "$views/issue_scheduler_ss.lib" "$work/arc_
 expect arc "FAIL ss disp_ready setup" "${test_command[@]}" --work "$work/arc" --lib "ss=$work/arc_ss.lib" \
   --stages timing --corners ss
 
+# Early view at SS that holds the late arcs, as the views had before
+sed '1s/^library (\(\w*\))/library (\1_early)/' "$views/issue_scheduler_ss.lib" > "$work/late_only_ss_early.lib"
+expect late_only "FAIL ss hold at the outputs" "${test_command[@]}" --work "$work/late_only" \
+  --early-lib "ss=$work/late_only_ss_early.lib" --stages timing --corners ss
+
 # The committed SDC, which sources the sign-off tool's file
 expect sdc "sources a file" "${test_command[@]}" --work "$work/sdc" --sdc func=constraints/func.sdc \
   --stages files

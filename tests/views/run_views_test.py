@@ -82,10 +82,15 @@ def netlist_ports(path):
     return ports
 
 
-def check_files(views, work, lef, libs, sdcs):
+def liberty_arcs(text):
+    """Pins, related pins and timing types of a Liberty view in their order"""
+    return re.findall(r'pin\("([^"]+)"\)|related_pin : "([^"]+)";|timing_type : (\w+);', text)
+
+
+def check_files(views, work, lef, libs, early_libs, sdcs):
     stage = "files"
     paths = [views / "issue_scheduler.gds", lef, views / "issue_scheduler.v",
-             views / "issue_scheduler.spef", *libs.values(), *sdcs.values()]
+             views / "issue_scheduler.spef", *libs.values(), *early_libs.values(), *sdcs.values()]
     for path in paths:
         if not path.is_file() or path.stat().st_size == 0:
             fail(stage, f"missing or empty {path}")
@@ -110,8 +115,11 @@ def check_files(views, work, lef, libs, sdcs):
     else:
         report(stage, f"abstract: {len(pins)} pins, every port and VDD, VSS")
 
-    # Liberty: the block's cell at each corner with every port
-    for corner, path in libs.items():
+    # Liberty: the block's cell at each corner with every port, late and early
+    lib_views = [(corner, "late", path) for corner, path in libs.items()]
+    lib_views += [(corner, "early", path) for corner, path in early_libs.items()]
+    arcs = {}
+    for corner, kind, path in lib_views:
         lib = path.read_text()
         voltage = re.search(r"nom_voltage\s*:\s*([\d.]+)", lib)
         lib_pins = set(re.findall(r'^\s*pin\("([^"]+)"\)', lib, re.M))
@@ -122,8 +130,18 @@ def check_files(views, work, lef, libs, sdcs):
         elif set(ports) - lib_pins:
             fail(stage, f"{path} lacks {len(set(ports) - lib_pins)} ports")
         else:
-            arcs = len(re.findall(r"timing_type", lib))
-            report(stage, f"Liberty {corner}: {voltage.group(1)} V, every port, {arcs} arcs")
+            arcs[corner, kind] = liberty_arcs(lib)
+            count = sum(1 for _, _, arc in arcs[corner, kind] if arc)
+            report(stage, f"Liberty {corner} {kind}: {voltage.group(1)} V, every port, {count} arcs")
+
+    # OpenSTA maps the early view onto the late one by pin and arc, and
+    # warns of an arc missing on either side only as it reads them.
+    for corner in CORNERS:
+        if (corner, "late") in arcs and (corner, "early") in arcs:
+            if arcs[corner, "late"] != arcs[corner, "early"]:
+                fail(stage, f"Liberty {corner}: the early view does not hold the late view's arcs")
+            else:
+                report(stage, f"Liberty {corner}: the early view holds the late view's arcs")
 
     # Constraints: numbers only, and no file of the tools on this machine
     for mode, path in sdcs.items():
@@ -277,7 +295,49 @@ def write_wrapper(views, path):
     path.write_text("\n".join(lines) + "\n")
 
 
-def check_timing(args, work, views, libs, sdcs, ports):
+def read_slacks(path):
+    """Slack at each port, or None where no path is timed"""
+    slacks = {}
+    for line in path.read_text().splitlines():
+        port, slack = line.split()
+        slacks[port] = None if slack == "none" else float(slack)
+    return slacks
+
+
+def compare_hold(args, corner, ports, holds):
+    """Hold at every port but the clocks, model against netlist"""
+    stage = "timing"
+    largest = 0.0
+    for direction in ("input", "output"):
+        names = sorted(port for port in holds["netlist"] if ports.get(port) == direction)
+        beyond = []
+        worst = None
+        for port in names:
+            ours, theirs = holds["netlist"][port], holds["model"].get(port)
+            if ours is None and theirs is None:
+                continue
+            if ours is None or theirs is None:
+                fail(stage, f"{corner} {port} hold: a path on one side only ({ours} / {theirs})")
+                continue
+            difference = theirs - ours
+            if worst is None or abs(difference) > abs(worst[0]):
+                worst = (difference, port, ours, theirs)
+            if abs(difference) > args.tolerance:
+                beyond.append(port)
+        if worst is None:
+            fail(stage, f"{corner} hold at the {direction}s: no port is timed on both sides")
+            continue
+        difference, port, ours, theirs = worst
+        largest = max(largest, abs(difference))
+        report(stage, f"{corner}: hold at {len(names)} {direction}s, worst {port}: model {theirs:.2f} ps, "
+               f"netlist {ours:.2f} ps, {difference:+.2f} ps")
+        if beyond:
+            fail(stage, f"{corner} hold at the {direction}s: {len(beyond)} of {len(names)} differ by more than "
+                 f"{args.tolerance} ps, worst {port}: model {theirs:.2f} ps against netlist {ours:.2f} ps")
+    return largest
+
+
+def check_timing(args, work, views, libs, early_libs, sdcs, ports):
     stage = "timing"
     wrapper = work / "issue_scheduler_model.v"
     write_wrapper(views, wrapper)
@@ -318,28 +378,29 @@ def check_timing(args, work, views, libs, sdcs, ports):
     worst = 0.0
     for corner in args.corners:
         slacks = {}
+        holds = {}
         for context in ("netlist", "model"):
             result = work / f"slack_{context}_{corner}.txt"
+            hold = work / f"hold_{context}_{corner}.txt"
             env = {"VIEW_CORNER": corner, "VIEW_CONTEXT": context, "VIEWS": str(views),
                    "VIEW_SDC": str(nominal[corner]), "VIEW_DERATES": str(derates), "RESULT": str(result),
-                   "SAMPLE_PORTS": " ".join(sample), "MODEL_LIB": str(libs[corner]),
-                   "WRAPPER": str(wrapper)}
-            if result.exists():
-                result.unlink()
+                   "HOLD_RESULT": str(hold), "SAMPLE_PORTS": " ".join(sample), "MODEL_LIB": str(libs[corner]),
+                   "MODEL_EARLY_LIB": str(early_libs[corner]), "WRAPPER": str(wrapper)}
+            for path in (result, hold):
+                if path.exists():
+                    path.unlink()
             if not run(stage, ["sta", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads),
                                "tests/views/port_timing.tcl"], work / f"timing_{context}_{corner}.log", env):
                 break
             slacks[context] = {line.split()[0]: line.split()[1:] for line in result.read_text().splitlines()}
+            holds[context] = read_slacks(hold)
         if len(slacks) < 2:
             continue
 
-        # Setup at every port and hold at the inputs must agree
-        # The model has one clock-to-output arc, the late one, so its hold
-        # slack at an output is shown beside the netlist's but not compared.
+        # Setup and hold at every sampled port must agree
         print(f"{NAME}: timing: {corner}: slack in ps, netlist / model, and the netlist with OCV derates")
         print(f"{NAME}: timing: {corner}:   {'port':20s} {'setup':>19s} {'hold':>19s} {'setup, hold with OCV':>22s}")
         margin = {}
-        late_arc = 0.0
         for port in sample:
             netlist = slacks["netlist"].get(port, ["none"] * 4)
             model = slacks["model"].get(port, ["none"] * 2)
@@ -351,9 +412,6 @@ def check_timing(args, work, views, libs, sdcs, ports):
                     continue
                 if "none" in (ours, theirs):
                     fail(stage, f"{corner} {port} {check}: a path on one side only ({ours} / {theirs})")
-                    continue
-                if check == "hold" and ports[port] == "output":
-                    late_arc = max(late_arc, float(theirs) - float(ours))
                     continue
                 derated = netlist[index + 2]
                 if derated != "none":
@@ -368,8 +426,11 @@ def check_timing(args, work, views, libs, sdcs, ports):
             print(row, flush=True)
         report(stage, f"{corner}: the model's slack exceeds the derated netlist's by up to "
                + ", ".join(f"{value:.1f} ps in {key}" for key, value in sorted(margin.items())))
-        report(stage, f"{corner}: at the outputs the model's late arc gives up to {late_arc:.1f} ps "
-               f"more hold slack than the netlist")
+
+        # Hold at every port must agree as well
+        # The early view carries the hold at the outputs, and a sample would
+        # miss an output whose earliest path is far shorter than its latest.
+        worst = max(worst, compare_hold(args, corner, ports, holds))
     report(stage, f"largest difference between model and netlist {worst:.2f} ps")
 
 
@@ -380,9 +441,16 @@ def main():
     parser.add_argument("--lef", type=Path, help="abstract in place of the views' own")
     parser.add_argument("--lib", action="append", default=[], metavar="CORNER=FILE",
                         help="Liberty in place of the views' own at a corner")
+    parser.add_argument("--early-lib", action="append", default=[], metavar="CORNER=FILE",
+                        help="early Liberty in place of the views' own at a corner")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE")
     parser.add_argument("--stages", default="files,route,timing")
     parser.add_argument("--corners", default=",".join(CORNERS))
+    # Model and netlist see the same clock, constraints and loads, so they can
+    # differ only where an output arc is interpolated between the load points
+    # 5.76 and 11.52 fF around the 10 fF load, and in rounding. That comes to
+    # about 1.5 ps on the early and the late arcs, and a wrong arc is tens of
+    # picoseconds off.
     parser.add_argument("--tolerance", type=float, default=2.0)
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
@@ -395,18 +463,20 @@ def main():
     lef = (args.lef or views / "issue_scheduler.lef").resolve()
     libs = {corner: views / f"issue_scheduler_{corner}.lib" for corner in CORNERS}
     libs.update({item.split("=")[0]: Path(item.split("=", 1)[1]).resolve() for item in args.lib})
+    early_libs = {corner: views / f"issue_scheduler_{corner}_early.lib" for corner in CORNERS}
+    early_libs.update({item.split("=")[0]: Path(item.split("=", 1)[1]).resolve() for item in args.early_lib})
     sdcs = {mode: views / f"issue_scheduler_{mode}.sdc" for mode in ("func", "shift")}
     sdcs.update({item.split("=")[0]: Path(item.split("=", 1)[1]).resolve() for item in args.sdc})
     report("start", f"views {views}, abstract {lef}, stages {','.join(stages)}")
 
-    ports = check_files(views, work, lef, libs, sdcs)
+    ports = check_files(views, work, lef, libs, early_libs, sdcs)
     if ports is None:
         report("files", "cannot go on without the views")
     else:
         if "route" in stages:
             check_route(args, work, lef)
         if "timing" in stages:
-            check_timing(args, work, views, libs, sdcs, ports)
+            check_timing(args, work, views, libs, early_libs, sdcs, ports)
 
     for failure in failures:
         print(f"{NAME}: failed: {failure}")
