@@ -31,7 +31,7 @@ OPENROAD_STAGE = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log 
 .PHONY: picture all synth floorplan macros pdn taps scan gpl stitch place cts grt route vt-swap eco final gds views \
 	views-test views-test-bad views-tables \
 	ci ci-flow check-floorplan check-floorplan-bad early signoff signoff-ci check-slvt check-sensor report-clock \
-	check-ir-sensor check-throttle bank-placement check-scripts-bad scan-sim reset-x picture-routed drop-map clean FORCE
+	check-ir-sensor check-throttle check-fill bank-placement check-scripts-bad scan-sim reset-x picture-routed drop-map clean FORCE
 
 all: place
 
@@ -273,6 +273,8 @@ check-ir-sensor:
 	$(PYTHON) scripts/check_ir_sensor.py $(SIGNOFF_OUT)/ir
 check-throttle:
 	$(OPENROAD_PYTHON) scripts/throttle_timing.py $(LAYOUT_DB) $(SPEFS) --report $(SIGNOFF_OUT)/report.json
+check-fill:
+	$(OPENROAD_PYTHON) scripts/fill_timing.py $(LAYOUT_DB) $(SPEFS)
 
 # Bank placement against the macro columns
 PLACED_DB ?= $(BUILD)/9_place.odb
@@ -304,6 +306,9 @@ check-scripts-bad: $(BAD_DB)
 	$(EXPECT_FAIL) check_ir_sensor $(PYTHON) scripts/check_ir_sensor.py tests/cases/ir_sensor_bad
 	$(EXPECT_FAIL) throttle_timing $(OPENROAD_PYTHON) scripts/throttle_timing.py $(BAD_DB) \
 		--report tests/cases/throttle_bad_report.json --sdc tests/cases/throttle_bad_late_warning.sdc
+	sed 's/-max 555.5 \[get_ports fill_/-max 1000 [get_ports fill_/' constraints/func.sdc > $(BAD)/fill_late_budget.sdc
+	grep -q -- "-max 1000 \[get_ports fill_in" $(BAD)/fill_late_budget.sdc
+	$(EXPECT_FAIL) fill_timing $(OPENROAD_PYTHON) scripts/fill_timing.py $(BAD_DB) --sdc $(BAD)/fill_late_budget.sdc
 	$(EXPECT_FAIL) scan_shift $(PYTHON) scripts/scan_shift.py --odb $(BAD_DB) --chains $(BUILD)/chains \
 		--work $(BAD)/scan_shift --break 3:200
 	$(EXPECT_FAIL) reset_x $(PYTHON) scripts/reset_x.py --rtl --no-reset --work $(BAD)/reset_x

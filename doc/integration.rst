@@ -461,7 +461,40 @@ To shift, hold ``scan_en`` and ``test_mode`` at 1 and both reset pins high, and 
 Fill bus
 --------
 
-The L2-to-fetch fill bus crosses the block from ``fill_in_*`` on the west edge to ``fill_out_*`` on the east edge, at the same heights. It has exactly one ``core_clk`` register stage (``fill_stage``), at mid-width, so ``fill_out_*`` is ``fill_in_*`` one cycle later, and each half of the crossing has half a period. The data register loads only on a beat with ``fill_in_ctrl[0]`` high and holds otherwise, and the control register loads on every cycle. Your fill logic must therefore count one cycle of latency through the block. The input and output budgets are 555.5 ps each.
+The L2-to-fetch fill bus crosses the block from ``fill_in_*`` on the west edge to ``fill_out_*`` on the east edge, at the same heights. It has exactly one ``core_clk`` register stage (``fill_stage``), so ``fill_out_*`` is ``fill_in_*`` one cycle later. The data register loads only on a beat with ``fill_in_ctrl[0]`` high and holds otherwise, and the control register loads on every cycle. Your fill logic must therefore count one cycle of latency through the block. The input and output budgets are 555.5 ps each.
+
+The stage was planned at mid-width, but the release layout places it at the edges. In run 13 (release 1.0, commit 814c691) the 256 data flip-flops are at the west edge (x = 2.27 um to 13.99 um), next to ``fill_in_data``, and the 24 control flip-flops are at the east edge (x = 164.21 um to 169.24 um), next to ``fill_out_ctrl``. Global placement put them there. A pass-through register costs the same wire length anywhere between its two pins, so nothing held the stage at mid-width. Each register therefore has one short half and one half that crosses about 165 um of the block. Every half still meets its budget, and the budgets you must meet do not change. The table gives the worst slack of each half in ps on the final database of run 13 with sign-off's parasitics, as ``make check-fill`` reports it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Half
+     - Setup at SS
+     - Setup at FF
+     - Hold at SS
+     - Hold at FF
+   * - ``fill_in_data`` to the data flip-flops
+     - 242.5
+     - 375.2
+     - 50.9
+     - 17.7
+   * - data flip-flops to ``fill_out_data``
+     - 162.9
+     - 305.5
+     - 207.4
+     - 111.1
+   * - ``fill_in_ctrl`` to the control flip-flops and the data clock gate
+     - 198.8
+     - 327.5
+     - 73.2
+     - 41.8
+   * - control flip-flops to ``fill_out_ctrl``
+     - 331.1
+     - 417.6
+     - 128.7
+     - 69.6
+
+Placing the stage at mid-width changes the block's placement, so it waits for a full re-implementation of the block and is open until then. A block built that way will have other slack figures on these halves but the same budgets and the same latency.
 
 Power
 -----

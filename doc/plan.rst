@@ -216,7 +216,7 @@ The outline is a rectangle of 1.6:1 whose long edges face rename (north) and the
      - ``disp_*`` pins, dispatch buffer, fusion, steering, dispatch compare with the resident destination tag registers that it reads, flags table
    * - fill
      - 19.44 um below the dispatch band
-     - the fill bus from west to east on M4 and M6, with ``fill_stage`` at mid-width so that each half has half a period
+     - the fill bus from west to east on M4 and M6, with ``fill_stage`` planned at mid-width. Run 13 places it at both edges instead (see `Fill stage`_)
    * - banks
      - the rest
      - the six banks side by side with bank 0 in the west, each above its own macros, and the sensor with its halo and an M1 to M4 routing blockage
@@ -236,6 +236,67 @@ The flags-result and load-completion registers are not fenced, so their place is
 Grant columns run from west to east through all six banks, and those that pass the sensor cross it on M5 or above, because M1 to M4 are blocked over it and its halo. The W-stage wires from the dispatch band to the banks cross the fill band on the vertical layers M5 and M7, which the fill bus leaves free. ``fill_in_*`` enters the west edge and ``fill_out_*`` leaves the east edge at the same heights, both within the fill band. ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``scan_*`` and ``test_mode`` are on the east edge beside the bank band. Pins on the north and south edges use M5 and M7, and pins on the east and west edges use M4 and M6. The pin sides are listed in `Integration notes <integration.rst>`_.
 
 Signals route on M2 to M7. M8 and M9 carry power only.
+
+Fill stage
+~~~~~~~~~~
+
+``fill_stage`` was planned at mid-width, so that each half of the fill bus would cross about 85 um of the block in its half period of 555.5 ps. The flow gives the stage no region of its own, and the release layout does not place it there. In run 13 (release 1.0, commit 814c691) the data register sits at the west edge next to ``fill_in_data``, and the control register sits at the east edge next to ``fill_out_ctrl``. Each register therefore has one half of the bus short and the other half about 165 um long. The core runs from x = 2.16 um to 171.07 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Flip-flops
+     - x (um)
+     - y (um)
+     - Long half
+   * - data, with its clock gate ``u_data_gate`` at x = 7.56 um
+     - 256
+     - 2.27 to 13.99
+     - 65.07 to 83.97
+     - flip-flops to ``fill_out_data``
+   * - control
+     - 24
+     - 164.21 to 169.24
+     - 79.65 to 84.51
+     - ``fill_in_ctrl`` to flip-flops
+
+The global placement stage put the registers there. When its fenced start placement was repeated on the scan database of run 13, the data flip-flops were spread from x = 2.5 um to 72 um and the control flip-flops from 34 um to 146 um. The timing-driven placement that follows without the fences then moved the data flip-flops and their clock gate to the west pins and the control flip-flops to the east pins. Note that a pass-through register costs the same wire length anywhere on the line between its input and output pins, so nothing holds it at mid-width. Later stages of run 13 moved only four data flip-flops, each by one row, and the clock gate, which the clock tree stage moved from x = 12.04 um to 7.56 um.
+
+Both halves still meet their budgets. ``make check-fill`` times each half on the final database of run 13 with the sign-off constraints and sign-off's SS and FF parasitics, and reports the placement above. The table gives the worst slack of each half in ps. Sign-off's own timing tables of run 13 agree within 5 ps wherever they list the same path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Half
+     - Setup at SS
+     - Setup at FF
+     - Hold at SS
+     - Hold at FF
+   * - ``fill_in_data`` to the data flip-flops (short)
+     - 242.5
+     - 375.2
+     - 50.9
+     - 17.7
+   * - data flip-flops to ``fill_out_data`` (long)
+     - 162.9
+     - 305.5
+     - 207.4
+     - 111.1
+   * - ``fill_in_ctrl`` to the control flip-flops and the data clock gate (long)
+     - 198.8
+     - 327.5
+     - 73.2
+     - 41.8
+   * - control flip-flops to ``fill_out_ctrl`` (short)
+     - 331.1
+     - 417.6
+     - 128.7
+     - 69.6
+
+The worst setup endpoint of the control input half is the enable of the data clock gate at the west edge. Its clock arrives about 145 ps before the registers' mean arrival, from which the input budget counts. It therefore has less setup slack than the control flip-flops at the far end (247.5 ps at SS).
+
+Placing the stage at mid-width changes the placement of the fill band and of the bank cells around it, and cannot be applied to the released layout as a local change. It waits for a full re-implementation of the block and is open until then. ``make check-scripts-bad`` also runs the check with the fill budgets raised to 1,000 ps, where it must fail.
 
 Power grid
 ----------
@@ -470,11 +531,11 @@ The port budgets leave the rest of the period to the path inside the block. Unce
    * - ``fill_in_*``
      - 50% input
      - 555 ps
-     - west pin to ``fill_stage`` at mid-width, about 85 um
+     - west pin to ``fill_stage``, planned at mid-width (about 85 um). Run 13 has the data register at the west pin and the control register about 165 um away (see `Fill stage`_)
    * - ``fill_out_*``
      - 50% output
      - 555 ps
-     - ``fill_stage`` to the east pin, about 85 um
+     - ``fill_stage`` to the east pin, planned at about 85 um. Run 13 has the control register at the east pin and the data register about 165 um away
    * - ``disp_ready`` and the other ports
      - 50% input or output
      - 555 ps
