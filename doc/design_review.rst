@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan in `Plan of the issue scheduler <plan.rst>`_ was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding is a concrete case, worked through the plan, that fails. The plan was then fixed as the table states. Findings R1 to R14 come from the first reading, which covered ordinary operation, limits and resets, and the budgets. Findings S1 to S5 come from a second reading of the fixed plan. A later change to the architecture gets the same review, and its findings are added here.
+The plan in `Plan of the issue scheduler <plan.rst>`_ was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding is a concrete case, worked through the plan, that fails. The plan was then fixed as the table states. Findings R1 to R14 come from the first reading, which covered ordinary operation, limits and resets, and the budgets. Findings S1 to S5 come from a second reading of the fixed plan. A later change to the architecture gets the same review, and its findings are added here. Findings T1 to T7 come from the review of release 1.1's change, which makes the register ring work at any ratio of ``core_clk`` and ``ring_clk``. That reviewer had only the requirements, the interface and the changed section of the plan, and worked each case on paper and in a small two-clock event model of the reviewer's own, with crossing delays of 0.05 to 1 ns.
 
-Bench runs are named by their ``+test=`` argument. Placed timing, the IR figures and the drop map are recorded in ``runs/``.
+Bench runs are named by their ``+test=`` argument, and runs of the ring unit bench (``tests/unit/tb_ring.sv``) by their ``core_clk`` period. Placed timing, the IR figures and the drop map are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -109,5 +109,41 @@ Bench runs are named by their ``+test=`` argument. Placed timing, the IR figures
      - medium
      - The interface states that the ring master keeps one packet outstanding, and the bench asserts it.
      - ``ring``
+
+   * - T1
+     - Release 1.0 with ``core_clk`` at 23 ns: a ring reset in mid-access, then a new request. The first core edge after the reset still sees the old request through ``u_req_sync``, performs it with the new request's held address and data, and its acknowledge answers the new request (a read returns 0).
+     - high
+     - ``u_ring_reset_capture`` takes the ring reset into the core domain at once, and ``access`` is gated by it until ``u_req_sync`` has refilled.
+     - ring unit bench at 1.111, 5, 10, 23 and 100 ns (ring reset at every phase of an access, access in the first cycle after it), planted fault without the gate, ``ring_slow``
+   * - T2
+     - If ``ring_node`` raised ``req_q`` at the edge that takes a request, a ring reset at the acknowledging core edge lets a stale acknowledge answer the next request, and every later response carries the previous access's data.
+     - high
+     - The plan states that ``req_q`` rises one ``ring_clk`` edge after the take. ``ring_node`` already does so, and the plan now says it.
+     - ring unit bench (every response is checked against its own access at every ratio)
+   * - T3
+     - A reset of ``u_ack_sync``, ``u_req_sync`` or ``u_core_running_sync`` takes a stale acknowledge for a new access, fails the first access after a ring reset, or performs an access twice.
+     - high
+     - The plan states that the three synchronizers have no reset and keep sampling through both resets, as the RTL has them.
+     - ring unit bench (each reset at each phase, access in the first cycle after each release)
+   * - T4
+     - A core reset that clears ``rdata`` between the acknowledge and the ring's capture gives a success response with data 0.
+     - medium
+     - The plan states that no reset clears ``rdata`` and ``error``, as the RTL has them.
+     - ring unit bench (core reset at each phase; a success response must carry the value read)
+   * - T5
+     - With a crossing delay near 1 ns, a reset edge can miss an edge of the other clock, so the exact edge counts of the interface are one edge short, and the core side can still complete an access at the first ``core_clk`` edge after ``ring_rst_n`` falls.
+     - medium
+     - The interface defines when a domain leaves reset, allows one edge on each count, and states the first ``core_clk`` edge after the fall.
+     - none in simulation, which has no crossing delay; the ring unit bench checks the counts without the tolerance
+   * - T6
+     - A ``core_rst_n`` pulse of 0.3 to 0.7 ns at 1.111 ns, just before ``req_q`` rises, lets the core side arm and perform a write that the ring reports as failed.
+     - medium
+     - The interface sets a minimum low time of three cycles of the slower clock for each reset pin.
+     - none; the benches hold every reset for longer
+   * - T7
+     - The crossing table named ``req_seen`` alone as the enable of the held registers, but after a ring reset only ``ring_held_n`` keeps ``access`` low while ``req_seen`` is still high.
+     - low
+     - The table names ``access`` as the enable.
+     - the sign-off crossing check on release 1.1's netlist
 
 The review also corrected two figures of the plan. The macro has 152 signal pins (154 with its supplies), and its derated read time is 240 ps, not the 218 ps of its typical view.

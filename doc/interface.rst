@@ -343,9 +343,11 @@ A ring packet is one ``ring_clk`` cycle with ``valid`` high. The other fields of
 
 The ring master keeps one packet outstanding and waits for it to return before it sends the next, so a forwarded packet never meets a response of this node. An address whose two low bits are not zero fails. The crossing to the core domain works at any ratio of ``core_clk`` to ``ring_clk``, so you can trim the sensor while ``core_clk`` runs slow or is being brought up. A core-side access waits for ``core_clk``, and its response does not leave while ``core_clk`` is stopped.
 
-A core reset is seen in the ring domain at once. An access to a core-side register that is open when ``core_rst_n`` falls normally fails. One response leaves with ``write`` 1 and data 0, and the access has no effect after the reset. If the core side had completed the access just before the reset, its response can still report success, but only if it is on ``ring_out`` by the third ``ring_clk`` edge after ``core_rst_n`` falls. That access took effect before the reset cleared the register. An access to a core-side register taken up to the fourth ``ring_clk`` edge after the core domain leaves reset fails, and one taken from the fifth edge on is performed.
+In this section a domain leaves reset when its synchronized reset rises, at the second rising edge of its clock after its pin rises (Resets). A reset pin must stay low for at least three cycles of the slower of the two clocks. The edge counts below can be one edge later when a reset edge falls within the crossing delay of an edge of the other clock.
 
-A ring reset ends every open access without a response, so you must send it again. The core side stops at once when ``ring_rst_n`` falls. An open access took effect if the core side had performed it before then, and otherwise it never takes effect. If a write to CONTROL or TRIM was open, read the register back and write it again if it differs, because a ring reset that falls at the ``core_clk`` edge that performs the write can leave some bits written and others not. The first cycle after the ring reset takes a request as usual. The core side resumes at the third ``core_clk`` edge after the ring domain leaves reset, so the response to a core-side access taken before then can leave up to 4 ``core_clk`` cycles later than the bound above. It sees the outcome of the access that was open at the reset.
+A core reset is seen in the ring domain at once. An access to a core-side register that is open when ``core_rst_n`` falls normally fails. One response leaves with ``write`` 1 and data 0, and the access has no effect after the reset. If the core side had completed the access just before the reset, its response can still report success with the value that was read, but only if it is on ``ring_out`` by the third ``ring_clk`` edge after ``core_rst_n`` falls. That access took effect before the reset cleared the register. An access to a core-side register taken up to the fourth ``ring_clk`` edge after the core domain leaves reset fails, and one taken from the fifth edge on is performed.
+
+A ring reset ends every open access without a response, so you must send it again. The core side stops when ``ring_rst_n`` falls, and it can still complete an access at the first ``core_clk`` edge after the fall. An open access took effect if the core side had performed it by then, and otherwise it never takes effect. If a write to CONTROL or TRIM was open, read the register back and write it again if it differs, because a ring reset that falls at the ``core_clk`` edge that performs the write can leave some bits written and others not. The first cycle after the ring reset takes a request as usual. The core side resumes at the third ``core_clk`` edge after the ring domain leaves reset, so the response to a core-side access taken before then can leave up to 4 ``core_clk`` cycles later than the bound above. It sees the outcome of the access that was open at the reset.
 
 When both domains are in reset, the open access gets no response and has no effect after the reset. After the ring domain leaves reset, both rules above apply. An access to a core-side register fails if it is taken up to the fourth ``ring_clk`` edge after the core domain leaves reset, and otherwise it is performed once the core side has resumed.
 

@@ -170,7 +170,7 @@ Clocks and resets
      - east edge
      - ``ring_node`` and its ``reset_sync``
 
-The two clocks are asynchronous, and the register ring must work at any ratio of the two, because the sensor is trimmed through it while ``core_clk`` runs slow or is being brought up. The clocks meet only between ``ring_node`` and ``sensor_control``, which use a four-phase request and acknowledge handshake. ``ring_node`` raises ``req_q`` for a request it has taken, and ``sensor_control`` performs the access and raises ``ack_q``. ``ring_node`` then takes the read data and drops ``req_q``, and ``sensor_control`` drops ``ack_q``. Every step waits for the last step of the other side, so the handshake itself does not depend on the clock ratio. The address, write data and read data are held stable from before the request or acknowledge that qualifies them until the handshake has moved on. Every path between the domains is bounded by a maximum delay of one ``core_clk`` period. This keeps the held data settled before the synchronized request or acknowledge can be seen.
+The two clocks are asynchronous, and the register ring must work at any ratio of the two, because the sensor is trimmed through it while ``core_clk`` runs slow or is being brought up. The clocks meet only between ``ring_node`` and ``sensor_control``, which use a four-phase request and acknowledge handshake. ``ring_node`` raises ``req_q`` one ``ring_clk`` edge after the edge that takes a request, never at that edge, and ``sensor_control`` performs the access and raises ``ack_q``. ``ring_node`` then takes the read data and drops ``req_q``, and ``sensor_control`` drops ``ack_q``. Every step waits for the last step of the other side, so the handshake itself does not depend on the clock ratio. The address, write data and read data are held stable from before the request or acknowledge that qualifies them until the handshake has moved on. Every path between the domains is bounded by a maximum delay of one ``core_clk`` period. This keeps the held data settled before the synchronized request or acknowledge can be seen.
 
 The sign-off crossing check must find exactly these crossings:
 
@@ -185,7 +185,7 @@ The sign-off crossing check must find exactly these crossings:
      - synchronizer
    * - ``held_write_q``, ``held_word_q``, ``held_data_q`` in ``ring_node``
      - ``access`` and the CONTROL, TRIM, ``rdata`` and ``error`` registers in ``sensor_control``
-     - qualified data, enabled by ``req_seen``
+     - qualified data, enabled by ``access`` (``req_seen``, ``armed_q`` and ``ring_held_n``)
    * - ``ack_q`` in ``sensor_control``
      - ``u_ack_sync`` in ``ring_node``
      - synchronizer
@@ -201,7 +201,7 @@ The sign-off crossing check must find exactly these crossings:
 
 Each reset pin is synchronized in its own domain by ``reset_sync``, which asserts asynchronously and releases synchronously. It is built from the kit's DFFASRHQNx1, is kept out of the scan chains and is bypassed by ``test_mode``. Its output is used as a synchronous reset everywhere else, because the kit's scan flip-flops have no asynchronous reset. It also gates the ports directly, so a port takes nothing from the moment its reset pin falls until the release latency given in the interface has passed.
 
-A reset of one domain leaves the other running, and each side learns of the reset of the other at once through a ``reset_sync`` of its own with ``test_mode`` tied low. ``u_core_reset_capture`` in ``ring_node`` takes ``core_reset_n`` into the ``ring_clk`` domain as ``core_held_n``, and ``u_ring_reset_capture`` in ``sensor_control`` takes ``ring_reset_n`` into the ``core_clk`` domain as ``ring_held_n``. A reset never clears the held address or data.
+A reset of one domain leaves the other running, and each side learns of the reset of the other at once through a ``reset_sync`` of its own with ``test_mode`` tied low. ``u_core_reset_capture`` in ``ring_node`` takes ``core_reset_n`` into the ``ring_clk`` domain as ``core_held_n``, and ``u_ring_reset_capture`` in ``sensor_control`` takes ``ring_reset_n`` into the ``core_clk`` domain as ``ring_held_n``. A reset never clears the held address or data, nor ``rdata`` and ``error``. The synchronizers ``u_req_sync``, ``u_ack_sync`` and ``u_core_running_sync`` have no reset and keep sampling through both resets, so that each shows the true level of its signal as soon as a reset ends.
 
 On a core reset, ``ring_node`` stops raising requests as soon as ``core_held_n`` falls. It fails the open access once ``core_running``, which is ``core_held_n`` through ``u_core_running_sync``, is low. An access open during a core reset therefore fails even when the whole reset lies between two ``ring_clk`` edges. After the reset, ``sensor_control`` sets ``armed_q`` only once it has seen the request low, so a request left high from before the reset is never taken as a new one.
 
