@@ -20,7 +20,7 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--work", required=True)
 args = parser.parse_args()
 
-SIGNATURE_BITS = 4096
+SIGNATURE_BITS = 16384
 PREFIX = "eco_"
 SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
 PLAIN_FLOP = "DFFHQNx1_ASAP7_75t_L"
@@ -249,6 +249,31 @@ def signature(netlist, net, memo):
     return memo[net]
 
 
+# Leaves that a net depends on
+def support(netlist, net, memo):
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        key = netlist.leaf_key(current)
+        if key is not None:
+            memo[current] = frozenset([key])
+            stack.pop()
+            continue
+        name, _ = netlist.driver[current]
+        master, pins = netlist.cells[name]
+        inputs = [pins[pin] for pin in pins if liberty[master]["pins"][pin][0] == "input"]
+        waiting = [input_net for input_net in inputs if input_net not in memo]
+        if waiting:
+            stack.extend(waiting)
+            continue
+        memo[current] = frozenset().union(*[memo[input_net] for input_net in inputs]) if inputs else frozenset()
+        stack.pop()
+    return memo[net]
+
+
 # Clock pins are compared by their source, not by function
 def clock_source(netlist, net):
     source = netlist.driver.get(net)
@@ -274,6 +299,8 @@ say(f"{len(old.cells)} cells and {len(old_points)} endpoints before, {len(new.ce
 # Compare every endpoint's function
 old_memo = {}
 new_memo = {}
+old_support = {}
+new_support = {}
 changed = []
 added = []
 removed = []
@@ -286,7 +313,10 @@ for point, new_net in sorted(new_points.items()):
         if clock_source(old, old_net) != clock_source(new, new_net):
             changed.append(point)
         continue
-    if signature(old, old_net, old_memo) != signature(new, new_net, new_memo):
+    # A change that random vectors rarely reach, such as a new term in a
+    # decoded write enable, still changes the leaves that the cone reads.
+    if signature(old, old_net, old_memo) != signature(new, new_net, new_memo) \
+            or support(old, old_net, old_support) != support(new, new_net, new_support):
         changed.append(point)
 for point in sorted(old_points):
     if point not in new_points:
@@ -375,7 +405,7 @@ def db_cone(net, cells):
 # and ports as a net of the released synthesis is taken from the database
 # instead of being built again. A function with fewer than 64 ones or zeros
 # in its signature is too near a constant to be told apart, so it is never
-# matched.
+# matched, and the two nets must read the same leaves.
 def usable(value):
     ones = bin(value).count("1")
     return 64 <= ones <= SIGNATURE_BITS - 64
@@ -411,6 +441,8 @@ def reusable(netlist_net):
     if not usable(value):
         return False
     for old_net, driver, pin in old_by_signature.get(value, []):
+        if support(old, old_net, old_support) != support(new, netlist_net, new_support):
+            continue
         net = database_net(old_net, driver, pin)
         if net is not None:
             reuse[netlist_net] = net.getName()

@@ -13,5 +13,4 @@ for start in range(0, len(names), 6):
     lines.append("  " + ", ".join(f'"{name}"' for name in names[start:start + 6]) + ",")
 print("except = [")
 print("\n".join(lines))
-print('  "FILLER*",')
 print("]")

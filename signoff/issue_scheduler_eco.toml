@@ -139,24 +139,25 @@ sources.VSS = [
 ]
 
 # Release 1.0's routed database is the start
-# Only the gates of the changed cones and the fill cells under the new gates
-# are removed, and the two flip-flops of the ring reset capture join leaf
+# Only the gates of the changed cones are removed, and the two flip-flops of the ring reset capture join leaf
 # clock nets of the tree. The list is printed by eco/frozen_except.py from
 # the logic stage's summary.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_74327_", "_74331_", "_74340_", "_74343_", "_74344_", "_74345_",
-  "_74346_", "_74349_", "_74350_", "_74354_", "_74356_", "_74357_",
-  "_74358_", "_74363_", "_74368_", "_74377_", "_74385_", "_74389_",
-  "_74393_", "_74397_", "_74401_", "_74405_", "_74420_", "_74422_",
-  "_74425_", "_74426_", "_74430_", "_74431_", "_74432_", "_80073_",
-  "_80086_", "_80088_", "_81666_", "_81667_", "_81669_", "_81677_",
-  "_81678_", "u_sensor_control.u_ring_reset_capture.u_first", "u_sensor_control.u_ring_reset_capture.u_second",
-  "FILLER*",
+  "_74326_", "_74327_", "_74331_", "_74340_", "_74343_", "_74344_",
+  "_74345_", "_74346_", "_74348_", "_74349_", "_74350_", "_74354_",
+  "_74356_", "_74357_", "_74358_", "_74363_", "_74368_", "_74377_",
+  "_74385_", "_74389_", "_74393_", "_74397_", "_74401_", "_74405_",
+  "_74413_", "_74415_", "_74416_", "_74417_", "_74418_", "_74419_",
+  "_74420_", "_74421_", "_74422_", "_74423_", "_74424_", "_74425_",
+  "_74426_", "_74427_", "_74428_", "_74429_", "_74430_", "_74431_",
+  "_74432_", "_80073_", "_80088_", "_81659_", "_81660_", "_81661_",
+  "_81662_", "_81666_", "_81667_", "_81669_", "_81677_", "_81678_",
+  "u_sensor_control.u_ring_reset_capture.u_first", "u_sensor_control.u_ring_reset_capture.u_second",
 ]
-reason = "the ECO removes the gates of the changed cones and the fill under the new gates, and adds the two flip-flops of u_sensor_control.u_ring_reset_capture as sinks of the core clock tree; every other start cell keeps its place"
+reason = "the ECO removes the gates of the changed cones, which no other logic reads, and adds the two flip-flops of u_sensor_control.u_ring_reset_capture as sinks of the core clock tree; every other start cell keeps its place"
 
 # ECO targets
 # No start cell moves, and the routing changes stay under 1% of release
