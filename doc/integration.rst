@@ -31,11 +31,11 @@ What the neighbours must do
 Pins and budgets
 ----------------
 
-The block is a rectangle of 173.232 x 108.270 um in run 12. Pins on the north and south edges are on M5 and M7, and pins on the east and west edges on M4 and M6. Every signal pin is 0.2 um deep into the outline, and the LEF abstract gives its exact shape. The table gives each group of pins with its edge, its layers, where it lies along the edge, and its budget in the functional mode.
+The block is a rectangle of 173.232 x 108.270 um in run 14, as in release 1.0. Pins on the north and south edges are on M5 and M7, and pins on the east and west edges on M4 and M6. Every signal pin is 0.2 um deep into the outline, and the LEF abstract gives its exact shape. The table gives each group of pins with its edge, its layers, where it lies along the edge, and its budget in the functional mode.
 
 A budget counts from the mean clock arrival at the block's registers. An input budget is the time after that clock edge by which your logic must have settled the input. An output budget is the part of the period that the block leaves to your logic, so the output settles at least that long before the next edge. Every port also has a hold budget of 0 ps. An input must not change before the registers' mean clock edge, and an output holds its value until that edge. In the scan shift mode every budget is 4 ns on the clock of its chain.
 
-.. Written by scripts/views_tables.py (make views-tables) from the views of run 12
+.. Written by scripts/views_tables.py (make views-tables) from the views of run 14
 
 .. list-table::
    :header-rows: 1
@@ -267,9 +267,9 @@ Clocks
      - east
      - the register ring clock, 100 MHz, with no phase relation to ``core_clk``
 
-The block has its own clock tree from each clock pin. Your tree must treat each clock pin as a sink with the insertion delay below, so that the block's registers are balanced with yours. The mean is taken over the block's registers as sign-off takes it, with the constraints' ``BUFx4_ASAP7_75t_L`` driving the pin, so it includes that buffer's delay. The Liberty's range is the tree from the pin to the earliest and the latest register with an ideal edge at the pin. The figures are from run 12.
+The block has its own clock tree from each clock pin. Your tree must treat each clock pin as a sink with the insertion delay below, so that the block's registers are balanced with yours. The mean is taken over the block's registers as sign-off takes it, with the constraints' ``BUFx4_ASAP7_75t_L`` driving the pin, so it includes that buffer's delay. The Liberty's range is the tree from the pin to the earliest and the latest register with an ideal edge at the pin. The figures are from run 14 (release 1.1).
 
-.. Written by scripts/views_tables.py (make views-tables) from the views of run 12
+.. Written by scripts/views_tables.py (make views-tables) from the views of run 14
 
 .. list-table::
    :header-rows: 1
@@ -280,37 +280,37 @@ The block has its own clock tree from each clock pin. Your tree must treat each 
      - Liberty, min to max rise (ps)
    * - ``core_clk``
      - SS
-     - 306.0
-     - 235.1 to 369.7
+     - 306.7
+     - 235.8 to 369.8
    * - ``core_clk``
      - TT
-     - 227.2
-     - 178.5 to 275.4
+     - 227.7
+     - 179.2 to 275.4
    * - ``core_clk``
      - FF
-     - 182.5
-     - 146.4 to 221.0
+     - 183.1
+     - 146.6 to 221.1
    * - ``ring_clk``
      - SS
-     - 128.5
-     - 110.0 to 123.5
+     - 128.6
+     - 110.1 to 123.6
    * - ``ring_clk``
      - TT
-     - 94.8
-     - 82.4 to 91.6
+     - 94.9
+     - 82.5 to 91.7
    * - ``ring_clk``
      - FF
      - 75.7
-     - 66.3 to 73.6
+     - 66.3 to 73.7
 
 Each Liberty view describes the block at its corner with the following assumptions, which you must keep in mind at the core level:
 
 * The clock arrives at the clock pin as an ideal edge. Setup and hold times are single values that include the block's tree, and they do not depend on the slew at the pin or at the input.
 * Every arc is nominal. The block's 5% OCV derate (10% on the payload macros and the sensor) is not in the arcs, because ``write_timing_model`` applies no derate.
-* Each output has one clock-to-output arc, which is the latest path. Its earliest path is not in the model.
+* Each output has its latest clock-to-output path in the corner's view and its earliest path in the corner's early view (``_early.lib``), which holds the same arcs. Read the early view for hold with ``read_liberty -min`` and the view itself with ``-max``. OpenSTA keeps one arc for each pin pair and edge in a cell, so the two paths cannot share one file.
 * The load on an output is the table's index, and the input capacitance of each pin is in the view. No driving cell is assumed.
 
-The table shows what these assumptions cost on run 12. Each figure is the largest, over the 24 sampled ports of the test level below, of the slack that the model shows beyond the block's netlist and SPEF timed with its derates. The last column compares the model's hold slack with the netlist's, both without derates.
+The table shows what these assumptions cost on run 12, before the early views were added. Each figure is the largest, over the 24 sampled ports of the test level below, of the slack that the model shows beyond the block's netlist and SPEF timed with its derates. The last column compares the model's hold slack with the netlist's, both without derates, when the late arc served hold as well.
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +319,7 @@ The table shows what these assumptions cost on run 12. Each figure is the larges
      - Setup at an input (ps)
      - Hold at an input (ps)
      - Setup at an output (ps)
-     - Hold at an output (ps)
+     - Hold at an output, late arc only (ps)
    * - SS
      - 22.8
      - 23.8
@@ -336,7 +336,7 @@ The table shows what these assumptions cost on run 12. Each figure is the larges
      - 22.5
      - 163.4
 
-A late derate of 5% that your constraints apply to the model's cells covers the setup figure at the outputs, because it acts on the clock-to-output arcs. It does not act on setup and hold arcs, so keep the input figures as margin on the block's inputs. The hold figure at the outputs belongs to ``iss_valid[0]`` at every corner, whose earliest path is far shorter than its latest. Check hold at your registers that are fed by the block's outputs with the block's netlist and SPEF, or hold those paths to the output hold budget of 0 ps, which the block's own sign-off checks.
+A late derate of 5% that your constraints apply to the model's cells covers the setup figure at the outputs, because it acts on the clock-to-output arcs. It does not act on setup and hold arcs, so keep the input figures as margin on the block's inputs. With the early views read by ``-min``, the model's hold slack at every output is within 1.51 ps of the netlist's without derates at each corner on release 1.0's views (``iss_valid[0]`` had been the worst), and within 30.6, 22.2 and 17.4 ps (SS, TT, FF) of the netlist with its derates, which the model does not carry. Apply an early derate of 5% to the model's cells at the core level to cover that.
 
 Resets
 ------
@@ -382,7 +382,7 @@ Scan
 
 The block has 16 scan chains. Chains 0 to 14 hold the ``core_clk`` flip-flops and chain 15 the ``ring_clk`` flip-flops, each from ``scan_in[i]`` to ``scan_out[i]``. The reset synchronizers are not in any chain. The kit's scan flip-flop has an inverting output, so a chain inverts the data at each inverting stage, and the table gives the polarity that results. The flow writes each chain's order and polarity with the database. The lengths below are from run 12, whose chains were stitched again along the clock tree.
 
-.. Written by scripts/views_tables.py (make views-tables) from the views of run 12
+.. Written by scripts/views_tables.py (make views-tables) from the views of run 14
 
 .. list-table::
    :header-rows: 1
@@ -501,7 +501,7 @@ Power
 
 VDD and VSS are pins on the block's M9 straps. M8 and M9 carry power only, and signals use M2 to M7. Your grid must land its vias on the M9 straps at the feed points that sign-off uses. Every M9 strap is fed every 20 um along its length, on rows through the centres of the M8 pairs, which puts a row over the macro band and a VDD and a VSS point directly over the sensor. The points, in um from the block's south-west corner, are:
 
-.. Written by scripts/views_tables.py (make views-tables) from the views of run 12
+.. Written by scripts/views_tables.py (make views-tables) from the views of run 14
 
 .. list-table::
    :header-rows: 1
@@ -545,12 +545,12 @@ The LEF abstract obstructs every layer from M1 to M9 over the whole outline, so 
    * - the payload macros
      - a row of 18 macros 10.80 um above the south core edge, each with a pin channel of at least 3 um on its west
 
-The droop and thermal sensor ``u_sensor`` sits in the bank band within 20 um of the centre of the wakeup matrices (2.93 um in run 12), directly under a feed point of the block's grid. Its trim and temperature are read and written through the register ring (addresses ``0x300`` to ``0x3FF``). Its views and their budgets are described in `Droop sensor <sensor.rst>`_ and are handed over with the block.
+The droop and thermal sensor ``u_sensor`` sits in the bank band within 20 um of the centre of the wakeup matrices (2.93 um in run 12), directly under a feed point of the block's grid. Its trim and temperature are read and written through the register ring (addresses ``0x300`` to ``0x3FF``). From release 1.1 on the ring works at any ratio of ``core_clk`` to ``ring_clk``, and a reset of either domain alone behaves as the interface states. Each reset pin must stay low for at least three cycles of the slower clock. Release 1.0 needed ``core_clk`` at least as fast as ``ring_clk``. Its views and their budgets are described in `Droop sensor <sensor.rst>`_ and are handed over with the block.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout with the installed tools (``make views``, into ``build/flow/views/``). The views of run 12 (release 1.0) come from a database on which ``signoff run`` ends on SIGNOFF PASS.
+The Makefile builds every view from a clean checkout with the installed tools. ``make eco-handoff`` writes release 1.1's views into ``build/eco/views/``, and ``make views`` writes release 1.0's into ``build/flow/views/``. The views of run 14 (release 1.1) come from a database on which ``signoff run`` ends on SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -566,7 +566,10 @@ The Makefile builds every view from a clean checkout with the installed tools (`
      - outline, signal pins, the VDD and VSS pins on M9 and obstructions on every layer over the whole outline
    * - Liberty
      - ``issue_scheduler_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - the block's nominal timing at SS 0.63 V 100 C, TT 0.7 V 25 C and FF 0.77 V 0 C, each written in a session with its corner alone, from the functional constraints without driving cells and output loads
+     - the block's nominal timing at SS 0.63 V 100 C, TT 0.7 V 25 C and FF 0.77 V 0 C with the latest clock-to-output path at each output, each written in a session with its corner alone, from the functional constraints without driving cells, output loads and derates
+   * - early Liberty
+     - ``issue_scheduler_ss_early.lib``, ``_tt_early.lib``, ``_ff_early.lib``
+     - the same arcs with the earliest clock-to-output path at each output, for ``read_liberty -min``, written by ``flow/views_early.py`` from the times that each corner's session measures
    * - netlist
      - ``issue_scheduler.v``
      - the final Verilog netlist, without taps and fill
@@ -577,7 +580,7 @@ The Makefile builds every view from a clean checkout with the installed tools (`
      - ``issue_scheduler_func.sdc``, ``_shift.sdc``
      - the block's constraints for each mode, with every budget as a number counted from a named register (below). They source no file and read in plain OpenSTA.
 
-The committed constraints count each budget from the registers' mean clock arrival through a procedure of the sign-off tool. In the hand-off SDC each budget is a number counted from a named register, as the reference pin of the input or output delay. That register is chosen as the procedure chooses it, the register nearest the mean at SS, TT and FF, from the arrivals that ``make views`` measures at each corner. The hand-off SDC therefore times the block as sign-off does, and reads in plain OpenSTA with the block's netlist. At the core level, where the register is not visible, count each budget from the clock pin by the mean insertion delay given in `Clocks`_, which the SDC also states in a comment. For example, ``disp_uop`` must arrive at most 500 + 306.0 ps after the edge at ``core_clk`` at SS in run 12.
+The committed constraints count each budget from the registers' mean clock arrival through a procedure of the sign-off tool. In the hand-off SDC each budget is a number counted from a named register, as the reference pin of the input or output delay. That register is chosen as the procedure chooses it, the register nearest the mean at SS, TT and FF, from the arrivals that ``make views`` measures at each corner. The hand-off SDC therefore times the block as sign-off does, and reads in plain OpenSTA with the block's netlist. At the core level, where the register is not visible, count each budget from the clock pin by the mean insertion delay given in `Clocks`_, which the SDC also states in a comment. For example, ``disp_uop`` must arrive at most 500 + 306.7 ps after the edge at ``core_clk`` at SS in run 14.
 
 The payload macros have only a typical view in the kit, so every timing and power figure in these views that passes through a macro is an estimate.
 
@@ -598,9 +601,9 @@ Test level
    * - timing
      - at SS, TT and FF, one corner in each OpenSTA session, the worst setup and hold slack of 24 sampled ports on every edge and in both clock domains, on the block's netlist and SPEF and on a top that holds the block's Liberty, with the same constraints
 
-The constraints of the timing stage are the hand-off SDC with each reference register replaced by the mean insertion delay at the session's corner, because the model has no registers to refer to. Both sides drop the driving cells and the OCV derates, because the model holds neither, and the test also times the netlist with the derates and prints how far the model is from it. The stage compares setup at every sampled port and hold at the inputs within 2 ps. The model and the netlist then see the same clock, constraints and loads, so they can differ only where the model interpolates an output arc between two load points of its table (5.76 and 11.52 fF around the 10 fF load) and in rounding, which is about 1 ps. A scaled or misplaced arc moves a slack by tens of picoseconds. Hold at an output is printed but not compared, because the model has only the late arc. The resets are left out, because their budget is a maximum delay that ignores the clock latency, which the model cannot hold.
+The constraints of the timing stage are the hand-off SDC with each reference register replaced by the mean insertion delay at the session's corner, because the model has no registers to refer to. Both sides drop the driving cells and the OCV derates, because the model holds neither, and the test also times the netlist with the derates and prints how far the model is from it. The stage compares setup and hold at every sampled port within 2 ps, and hold at every input and output of the block within 2 ps, with the early view read by ``-min``. The model and the netlist then see the same clock, constraints and loads, so they can differ only where the model interpolates an output arc between two load points of its table (5.76 and 11.52 fF around the 10 fF load) and in rounding, which is about 1 ps. A scaled or misplaced arc moves a slack by tens of picoseconds. The resets are left out, because their budget is a maximum delay that ignores the clock latency, which the model cannot hold.
 
-``make views-test-bad`` runs the test on three bad views, and passes only when each fails on its own fault: the abstract with ``disp_ready`` moved from M5 to M8, the SS Liberty with the clock-to-output arc of ``disp_ready`` scaled by 1.1, and the committed SDC, which sources the sign-off tool's file. The bad views are made by the scripts in ``tests/cases/``.
+``make views-test-bad`` runs the test on four bad views, and passes only when each fails on its own fault: the abstract with ``disp_ready`` moved from M5 to M8, the SS Liberty with the clock-to-output arc of ``disp_ready`` scaled by 1.1, the committed SDC, which sources the sign-off tool's file, and an SS early view that holds the late arcs. The bad views are made by the scripts in ``tests/cases/``.
 
 .. list-table::
    :header-rows: 1
@@ -608,17 +611,22 @@ The constraints of the timing stage are the hand-off SDC with each reference reg
    * - Stage
      - Run 8
      - Run 12
+     - Run 14
    * - files
      - every view present and consistent, 151 kit cells with layout in the GDS
      - every view present and consistent, 155 kit cells with layout in the GDS
+     - every view present and consistent, 155 kit cells with layout in the GDS, each early view with the arcs of its view
    * - route
+     - 16 of 16 pins reached, 0 violations
      - 16 of 16 pins reached, 0 violations
      - 16 of 16 pins reached, 0 violations
    * - timing
      - largest difference 1.34 ps (limit 2 ps) over SS, TT and FF
      - largest difference 1.14 ps (limit 2 ps) over SS, TT and FF
+     - largest difference 1.51 ps (limit 2 ps) over SS, TT and FF, hold at all 1,045 inputs and 1,214 outputs included
    * - bad views
      - each of the three failed on its own fault
      - each of the three failed on its own fault
+     - each of the four failed on its own fault
 
-The run 8 figures come from ``make views-test`` and ``make views-test-bad`` on run 8's views (``runs/05_closure.rst``), and the run 12 figures from ``make signoff`` and ``make views-test-bad`` on run 12 (``runs/08_vt_swap.rst``). The one more kit cell is the SLVT scan flip-flop that the swap stage brought in.
+The run 8 figures come from ``make views-test`` and ``make views-test-bad`` on run 8's views (``runs/05_closure.rst``), and the run 12 figures from ``make signoff`` and ``make views-test-bad`` on run 12 (``runs/08_vt_swap.rst``), and the run 14 figures from ``make signoff`` and ``make views-test-bad`` on release 1.1 (``runs/09_eco_ring.rst``). The one more kit cell is the SLVT scan flip-flop that the swap stage brought in.

@@ -1,7 +1,7 @@
 Droop sensor
 ============
 
-The droop and thermal sensor ``u_sensor`` is a black box of the power team. It raises ``droop_warn``, synchronous to ``core_clk``, when the supply droops, and it sends a 10-bit temperature code at intervals. Its trim and enable come from the ring's TRIM and CONTROL registers. The block is built and signed off with the views below, which this project writes from the sensor's budgets. The power team's design must meet the same budgets.
+The droop and thermal sensor ``u_sensor`` is a black box of the power team. It raises ``droop_warn``, synchronous to ``core_clk``, when the supply droops, and it sends a 10-bit temperature code at intervals. Its trim and enable come from the ring's TRIM and CONTROL registers, which you can read and write at any ratio of ``core_clk`` to ``ring_clk`` from release 1.1 on, also while ``core_clk`` runs slow during bring-up. Release 1.0 needed ``core_clk`` at least as fast as ``ring_clk``. The block is built and signed off with the views below, which this project writes from the sensor's budgets. The power team's design must meet the same budgets.
 
 .. list-table::
    :header-rows: 1

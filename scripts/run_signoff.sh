@@ -7,6 +7,7 @@ jobs=${THREADS:-8}
 config=${SIGNOFF_CONFIG:-signoff/issue_scheduler.toml}
 out=${SIGNOFF_OUT:-build/signoff/issue_scheduler}
 make_old=${MAKE_OLD:-}
+signoff_args=${SIGNOFF_ARGS:-}
 results=()
 failed=0
 
@@ -25,7 +26,7 @@ check() {
 
 # Sign-off's own verdict comes first, because the checks below read its
 # parasitics, voltage files and bench figures
-check "signoff run" signoff run "$config" -j "$jobs" -D flow="${BUILD:-build/flow}"
+check "signoff run" signoff run "$config" -j "$jobs" -D flow="${BUILD:-build/flow}" $signoff_args
 verdict=$(python3 -c "import json; print(json.load(open('$out/report.json'))['verdict'])" 2>&1)
 echo "signoff: verdict SIGNOFF $verdict"
 
@@ -36,6 +37,7 @@ check check-sensor make $make_old SIGNOFF_OUT="$out" check-sensor
 check report-clock make $make_old SIGNOFF_OUT="$out" report-clock
 check check-ir-sensor make $make_old SIGNOFF_OUT="$out" check-ir-sensor
 check check-throttle make $make_old SIGNOFF_OUT="$out" check-throttle
+check check-fill make $make_old SIGNOFF_OUT="$out" check-fill
 check views-test make $make_old SIGNOFF_OUT="$out" views-test
 
 echo "signoff: summary"

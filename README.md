@@ -1,65 +1,72 @@
 # issue_scheduler
 
-`issue_scheduler` is the integer issue scheduler of a wide out-of-order core. It takes up to four renamed micro-ops per cycle from rename, fuses an inserted select with its producer, holds the micro-ops in six issue banks of six entries (one bank per issue port) and grants the oldest ready entry of each bank every cycle, reading its 138-bit payload from the bank's three payload macros. The power team's droop and thermal sensor sits inside it, and the L2-to-fetch fill bus passes through it. It is one flat ASAP7 block with 18 `fakeregfile_32x46` macros, timed at 900 MHz at SS, 0.63 V, 100 C.
+`issue_scheduler` is the integer issue scheduler of a wide out-of-order core. It takes up to four renamed micro-ops per cycle from rename, fuses an inserted select with its producer, holds the micro-ops in six issue banks of six entries (one bank per issue port) and grants the oldest ready entry of each bank every cycle, reading its 138-bit payload from the bank's three payload macros. The power team's droop and thermal sensor sits inside it, and the L2-to-fetch fill bus passes through it. It is one flat ASAP7 block with 18 `fakeregfile_32x46` macros, timed at 900 MHz at SS, 0.63 V, 100 C. Release 1.1 (`doc/release-1.1.rst`) is a functional ECO on release 1.0's routed database that makes the register ring work at any ratio of `core_clk` to `ring_clk`.
 
 ![Routed block](runs/routed.png)
 
-The picture shows the routed block of run 11 (`make picture-routed`), whose cells and wires run 12 keeps, with every cell coloured by its unit, the 18 payload macros and the sensor outlined, the signal wires faint underneath and the power grid left out. The placed block of runs 8 to 12, which share one placement, is in `runs/placed.png` (`make picture`). Synthesis flattens the block, so a cell's unit is taken from its register or net name where it has one, and otherwise from the units of the cells it shares nets with. Cells that serve several units equally are grey.
+The picture shows the routed block of release 1.1 (run 14, `make picture-routed ROUTED_PICTURE_DB=build/eco/final.odb`), with every cell coloured by its unit, the 18 payload macros and the sensor outlined, the signal wires faint underneath and the power grid left out. The placed block of release 1.0 (run 13) is in `runs/placed.png` (`make picture`). Synthesis flattens the block, so a cell's unit is taken from its register or net name where it has one, and otherwise from the units of the cells it shares nets with. Cells that serve several units equally are grey.
 
 ## Targets and results
 
-The block is **signed off**. Release 1.0 (`doc/release-1.0.rst`) is commit 814c691, and run 13 (`runs/08_vt_swap.rst`) is its `make signoff` from an empty build folder: every stage from synthesis to the GDS and the views, then `signoff run`, which ends on SIGNOFF PASS with 29 checks passing and nothing pending, and the project's own checks, which all pass. The figures below are from run 12, the same flow on run 11's routed database, which `signoff run --record` wrote to `runs/signoff.csv`. Run 13 reproduced each of them, and its record check passed on all 19 figures. Rows that name run 8 (`runs/05_closure.rst`) were not measured again.
+Release 1.1 is **signed off** on run 14 (`runs/09_eco_ring.rst`): `make signoff` ran the ECO on release 1.0's routed database, the GDS and the views, then `signoff run` with `signoff/issue_scheduler_eco.toml`, which ends on SIGNOFF PASS with 29 checks passing, `equiv`, `rtl` and `[frozen]` among them, and nothing pending, and the project's own checks, which all pass. Run 14 started from run 13's build of release 1.0 (`doc/release-1.0.rst`, commit 814c691, SIGNOFF PASS from an empty build folder). A `make signoff` of release 1.1 from a clean checkout and an empty build folder has not been run. The figures below are run 14's, which `signoff run --record` wrote to `runs/signoff.csv` under `issue_scheduler-eco`. Rows that name run 8 (`runs/05_closure.rst`) were not measured again.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | WNS +8.0 ps (W stage, head pointer copy into bank 4), TNS 0; met in `shift` and on `ring_clk` | sign-off slack |
-| Hold at FF, 8 ps uncertainty | no negative slack | +7.7 ps in `func` and `shift` | sign-off slack |
-| Slew, capacitance | Liberty limits | met; worst 319.6 ps at SS against 320 ps; capacitance met | sign-off electrical |
-| Clock slew at TT | at most 60 ps | 42.6 ps (worst register clock pin); port register skew 37.3 ps at SS against 55.6 ps | sign-off clocks |
-| Size | about 50,000 cells | 49,048 synthesized, 59,551 routed (61,173 with taps) | sign-off size, `scripts/check_slvt.py` |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | WNS +8.2 ps (W stage), TNS 0; met in `shift` and on `ring_clk` | sign-off slack |
+| Hold at FF, 8 ps uncertainty | no negative slack | +8.4 ps in `func` and `shift` | sign-off slack |
+| Slew, capacitance | Liberty limits | met; worst 319.7 ps at SS against 320 ps; capacitance met | sign-off electrical |
+| Clock slew at TT | at most 60 ps | 42.6 ps (worst register clock pin); port register skew 37.4 ps at SS against 55.6 ps | sign-off clocks |
+| Size | about 50,000 cells | 49,764 synthesized from the new RTL, 59,573 routed (61,195 with taps) | sign-off size, `scripts/check_slvt.py` |
 | Sustained dispatch | 4.0 micro-ops per cycle | 4.000 | bench run workload, RTL and both netlists |
 | Peak issue | 6 micro-ops per cycle | 6 | bench run workload |
 | Dispatch to issue, ready on arrival | at most 5 cycles | 4 | bench run latency |
-| Throttle after a droop warning | at most 3 cycles | 2 in the bench and in gate simulation of both netlists; paths from the warning +196.0 ps setup at SS, +170.3 ps hold at FF | bench run droop, `scripts/throttle_timing.py` |
+| Throttle after a droop warning | at most 3 cycles | 2 in the bench and in gate simulation of both netlists; paths from the warning +195.9 ps setup at SS, +169.3 ps hold at FF | bench run droop, `scripts/throttle_timing.py` |
 | SLVT share | at most 28% of cells | 1,293 cells (2.17%) | `scripts/check_slvt.py` |
 | Starting utilization | 48% | 47.99% at the start of placement, 55.8% routed | `scripts/check_floorplan.py`, `scripts/report_clock.py` |
 | Outline | 1.6:1, long edges north and south, at most 19,100 um2 | 1.600, 173.2 x 108.3 um, 18,756 um2 | `scripts/check_floorplan.py`, sign-off goals |
 | Sensor position | within 20 um of the matrices' centre, 2 um halo, no signal below M5 | 2.93 um, halo empty, no wire or via on M1 to M4 over it | `scripts/check_sensor.py` |
-| Static IR drop | 3% per rail | VDD 1.42% (9.93 mV), VSS 1.39% (9.73 mV) | sign-off ir; `runs/drop_map.png` is run 8's |
+| Static IR drop | 3% per rail | VDD 1.42% (9.94 mV), VSS 1.39% (9.74 mV) | sign-off ir; `runs/drop_map.png` is run 8's |
 | IR drop at the sensor's pins | 1% (7 mV), VDD drop plus VSS rise | 0.648 mV (0.09%) | `scripts/check_ir_sensor.py` |
 | Power | 2 mW a macro, 0.4 mW sensor | 78.4 mW at TT on the workload; 53.9 mW of it in the payload macros (kit view) and 0.4 mW in the sensor | sign-off power |
 | Routing | M1 to M7, M8 and M9 power only | M2 to M7, 0 router violations | sign-off routing |
-| DRC and LVS | no error beyond a stock block's | DRC pass (deck on 40 of 198 windows; 25,766 markers only in 17 rules that stock blocks break too); LVS pass by tracing, the kit has no LVS deck | sign-off drc, lvs |
-| Scan | 15 core chains and 1 ring chain, shift through every chain | 16 chains, 6,506 flops, every pattern passes on the final netlist | `scripts/scan_shift.py` |
+| DRC and LVS | no error beyond a stock block's | DRC pass (deck on 40 of 198 windows; 25,771 markers only in 17 rules that stock blocks break too); LVS pass by tracing, the kit has no LVS deck | sign-off drc, lvs |
+| Scan | 15 core chains and 1 ring chain, shift through every chain | 16 chains, 6,506 scan flops, every pattern passes on the final netlist | `scripts/scan_shift.py` |
 | Unknowns after reset | no control output unknown | none on the RTL and the final netlist | `scripts/reset_x.py` |
 | Coverage | 90% of lines and branches | 100% lines, 99.3% branches; mutants 96.7%, 100% in control | sign-off coverage, in CI |
-| Hand-off views | read back at a test level | abstract placed and 16 of 16 sampled pins routed; Liberty within 1.14 ps of the netlist at 24 ports and three corners; each of three bad views fails | `make views-test`, `make views-test-bad` |
+| Register ring at any clock ratio | every access and each reset alone as the interface states | ring unit bench at `core_clk` of 1.111, 5, 10, 23 and 100 ns on Verilator and Icarus, all 9 runs pass; top bench run `ring_slow` at 23 ns | `tests/unit/run.sh` on the patched copy, sign-off bench |
+| ECO on release 1.0 | no start cell moved | cells_moved 0, cells_added 76, cells_removed 54, nets_rerouted 356 (target at most 613) | sign-off frozen and goals |
+| Hand-off views | read back at a test level | abstract placed and 16 of 16 sampled pins routed; Liberty and its early view within 1.51 ps of the netlist at three corners, hold at every port included; each of four bad views fails | `make views-test`, `make views-test-bad` |
 
-## RTL freeze
+## RTL freeze and the ECO
 
-The RTL is frozen at commit 0cf326f. From there on a change to `rtl/` needs a reason from a report, a review finding or a failing test, which its commit message and its run record name. The change then goes into `rtl/` itself and the whole flow is run again from synthesis. The flow scripts and constraints keep changing while timing, power and DRC are closed. A patch scheme with its own sign-off configuration is kept for changes after the release, and none is in use. Runs 8 to 13 are the frozen RTL; no RTL change has been made since.
+The RTL was frozen at commit 0cf326f and released as 1.0. Release 1.0's RTL and flow scripts stay as they are, so that `make gds` still builds release 1.0's routed database. Later changes are ECOs: the RTL and test change is a patch in `eco/` (`eco/ring_any_ratio.patch`), which `make eco-tree` applies to a copy in `build/eco/tree`, and the ECO's scripts (`eco/eco_logic.py`, `eco/eco_route.tcl`) change release 1.0's routed database, with its own sign-off configuration (`signoff/issue_scheduler_eco.toml`), the same limits, a `[frozen]` table and its own targets. The change of release 1.1 names its failing run (`tb_ring` at `core_clk` 23 ns) in its commit and run record.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model and its cases, the RTL and its self-checking bench (eleven runs; coverage and mutants in CI), the constraints for `func` and `shift`, and the flow from synthesis to a routed, filled database with DEF, netlist, SPEF, GDS and the hand-off views, which are read back into a test level of their own. Since run 6 the power grid, the sensor's grid, the bank placement, the clock tree below the clock gates, the scan order, the read clock gates' timing and the global route's wire estimate were each fixed at their cause (`runs/05_closure.rst`), the global route stage repairs in rounds (`runs/06_repair_rounds.rst`), and it holds 8 ps more margin at the payload macros' clock pins (`runs/07_release.rst`). Hold, which run 9 missed by 2.1 ps, passes. The last setup miss of the W stage (-4.8 ps at 8 endpoints) and the last slew miss (3 pins of one net) were closed on the routed database by swapping 21 LVT cells for their SLVT twins, which keeps every wire (`runs/08_vt_swap.rst`). The project's own checks of scan, reset, SLVT, sensor placement, clocks, IR at the sensor, throttle timing and the views pass on runs 12 and 13, and each is seen to fail on a bad input (`make check-scripts-bad`, in CI). `signoff/pending` is empty and has been removed.
+Closed: the specification (`doc/`), the reference model and its cases, the RTL and its self-checking bench (twelve runs; coverage and mutants in CI), the constraints for `func` and `shift`, and the flow from synthesis to a routed, filled database with DEF, netlist, SPEF, GDS and the hand-off views, which are read back into a test level of their own. Release 1.0 closed timing, slew, IR and DRC on the frozen RTL (`runs/05_closure.rst` to `runs/08_vt_swap.rst`). Release 1.1 fixed the register ring at any clock ratio through a reviewed change of the plan and interface, a patch of the RTL and tests, and an ECO on release 1.0's routed database that ends on SIGNOFF PASS with `equiv`, `rtl` and `[frozen]` passing (`runs/09_eco_ring.rst`). The Liberty views now carry an early view for each corner, and the views test compares hold at every port. The project's own checks pass on run 14, and each is seen to fail on a bad input (`make check-scripts-bad`, in CI). No file under `signoff/` lists a pending item.
 
 Open:
 
-- `signoff` runs the DRC deck on a draw of 40 of the die's 198 windows. On run 13's GDS, eleven more draws (`signoff run --only drc --seed 1` to `11`) passed too, and with the default draw they covered about 165 of the 198 windows, counted by the position of each window's clip. About 33 windows have not been checked.
-- The routing ECO stage (`make eco`), for changes that add or resize cells, is not in the chain to the GDS: on run 11 it routed clean with 122 neighbouring nets changed, but the nets that its repair changed lost setup (-12.4 ps, `runs/07_release.rst`).
+- A `make signoff` of release 1.1 from a clean checkout and an empty build folder has not been run. Run 14 started from run 13's build of release 1.0.
+- The ECO's routing moved 135 neighbouring nets, 57 of them more than 5 um from any changed net and 37 of them clock nets. A net that only loses a load is routed again in full, and the router's repair rips up the nets in its windows. Keeping such wires, connecting new loads to the nearest branch and holding the other nets as special nets are not done (`runs/09_eco_ring.rst`).
+- `signoff` runs the DRC deck on a draw of 40 of the die's 198 windows. On run 13's GDS, eleven more draws passed too and, with the default draw, covered about 165 windows; about 33 have not been checked. No extra draw was run on release 1.1.
+- `fill_stage` was planned at mid-width. The layout puts its 256 data flip-flops at the west edge and its 24 control flip-flops at the east edge, and both halves meet their budgets (`make check-fill`, `doc/plan.rst`). Moving it waits for a full re-implementation.
+- The routing ECO stage of release 1.0 (`make eco`), for timing repair that adds or resizes cells, is not in the chain to the GDS (`runs/07_release.rst`).
 
 Known weaknesses:
 
+- Thin margins: slew at SS is 0.3 ps inside its limit, 0.1 ps less than in release 1.0, and hold inside the block is +8.4 ps.
+- The ECO's logic stage finds changed registers by random simulation over 16,384 vectors and by the leaves that each cone reads. Its first version, with 4,096 vectors and no leaf comparison, missed 8 registers, which `equiv` then found. `equiv` is the proof.
+- The crossing delays and resets shorter than the interface's minimum (review findings T5 and T6) are stated in the interface and not simulated, because RTL simulation has no crossing delay.
 - The placement estimate of wire delay is far from the global route's: run 8 went from -1.1 ps at the clock tree to -195.0 ps on the global route before repair, so most of the repair falls to global routing, which takes about half an hour.
 - Of the clock tree stage's 3,439 hold buffers, 2,409 pad the inputs' port buffers against the 0 ps hold budget at the registers' mean clock arrival.
-- The locked size setting (`cells = 100000`) is twice the specification's planned 50,000 cells, so `signoff`'s size bar is looser than the plan. `signoff` fails a pending row under which nothing fails, so the row was removed, and the point stands here.
+- The locked size setting (`cells = 100000`) is twice the specification's planned 50,000 cells, so `signoff`'s size bar is looser than the plan.
 - Each payload macro counts the power of the kit's typical view, about 3 mW on the workload, above the specification's 2 mW, and the grid is sized for it.
 - One mutant survives in the sign-off mutant runs: the lowest-port choice of a flags result in bank 5, which only changes the stored live side of address micro-ops, which never read it.
-- The ring unit bench fails when `core_clk` is slower than `ring_clk` (23 ns). The interface requires `core_clk` at least as fast, which both modes meet, and the run stays in as a listed miss (`tests/unit/pending`).
-- OpenSTA stops with signal 11 in its fanout check on the routed database, so the flow's routed summaries count slew and capacitance only. No Liberty view or constraint sets a fanout limit, and sign-off's electrical check covers fanout.
+- OpenSTA stops with signal 11 in its fanout check on the routed database, so the flow's routed summaries count slew and capacitance only. Sign-off's electrical check covers fanout.
 - `extract_parasitics` leaves many routed nets of the database in memory without segments, so every stage that extracts writes its database first or extracts in a session of its own.
 - The payload macros have only a typical view (derated by 10%), so every timing figure through them is an estimate, and so are the Liberty views of the block.
-- The block's Liberty views are nominal, because `write_timing_model` applies no OCV derate, and each output has only its late clock-to-output arc. The integration notes give the margins that this leaves.
+- The block's Liberty views are nominal, because `write_timing_model` applies no OCV derate. The integration notes give the margins that this leaves.
 
 ## Tools
 
@@ -67,26 +74,36 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 ## Use
 
-The test command is `make ci`. It runs the model's tests and case check, the unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching, the floorplan check with its bad case, `signoff run --early` on the placed database, and every project check on its bad input, and ends with a line of passed and failed steps. On a fresh clone of commit 83767ed, `.ci/run` with an empty home folder passed all eleven steps in 19 minutes, beside a sign-off run.
+The test command is `make ci`. It runs the model's tests and case check, the patched copy of the sources, the unit benches on it, `signoff run --only lock,design,bench,mutants,coverage` with release 1.1's configuration, the flow through global placement and scan stitching, the floorplan check with its bad case, `signoff run --early` on the placed database, and every project check on its bad input, and ends with a line of passed and failed steps. On a fresh clone of commit 8f4cf2c, `.ci/run` with an empty home folder passed all twelve steps in 19 minutes.
 
 | Command | Result |
 | --- | --- |
-| `make signoff` | every stage to the GDS and the views, then `signoff run` and the project's own checks, with a summary |
-| `make gds` | synthesis through detailed routing, fill and the GDS in `build/flow/` |
-| `make views` | LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS in `build/flow/views/` |
+| `make signoff` | release 1.0 to its routed database, the ECO of release 1.1, its GDS and views, then `signoff run` with `signoff/issue_scheduler_eco.toml` and the project's own checks, with a summary (`SIGNOFF_ARGS=--record` records) |
+| `make signoff-1.0` | release 1.0's GDS and views, `signoff run` with `signoff/issue_scheduler.toml` and the project's checks, as release 1.0 was signed off |
+| `make eco-tree`, `eco-synth`, `eco-logic`, `eco-route`, `eco-final`, `eco-handoff` | the ECO's stages in `build/eco/`: the patched copy, its synthesis, the logic change, the routing, extraction with the swap and fill, and the GDS and views |
+| `make gds` | release 1.0: synthesis through detailed routing, fill and the GDS in `build/flow/` |
+| `make views` | release 1.0's LEF abstract, Liberty at SS, TT and FF with their early views, netlist, SPEF, SDC and GDS in `build/flow/views/` |
 | `make views-test` | the views read back: the abstract placed and routed to at a test level, the Liberty against the netlist and SPEF at SS, TT and FF |
-| `make views-test-bad` | the views test on a moved pin, a scaled arc and an SDC that sources a tool's file, each of which must fail it |
+| `make views-test-bad` | the views test on a moved pin, a scaled arc, an SDC that sources a tool's file and an early view with the late arcs, each of which must fail it |
 | `make views-tables` | the pin, clock, feed point and scan tables of the integration notes, from the views |
 | `make vt-swap` | the threshold voltage swap stage on the routed database, in the chain to the GDS |
 | `make eco` | the routing ECO stage: timing repair, then detailed routing of the changed nets, with the other nets' wires kept (not in the chain to the GDS) |
 | `make ci` | the checks above |
 | `make scan-sim`, `make reset-x` | scan shift through every chain and the four-state reset run on the final netlist |
-| `make check-slvt`, `check-sensor`, `report-clock`, `check-ir-sensor`, `check-throttle` | the project's checks on the final database and the last sign-off run |
+| `make check-slvt`, `check-sensor`, `report-clock`, `check-ir-sensor`, `check-throttle`, `check-fill` | the project's checks on the final database and the last sign-off run; `BUILD=build/eco` with `-o build/eco/final.odb` for release 1.1 |
 | `make check-scripts-bad` | each project check on its bad input |
 | `make picture`, `make picture-routed`, `make drop-map` | the pictures in `runs/`, from `PLACED_PICTURE_DB` and `ROUTED_PICTURE_DB` when given |
 | `make bank-placement` | each bank's cells and matrix registers against its macro column, and the sensor's distance from the matrix centre, on `PLACED_DB` |
 
-Stages are redone when the content of their inputs changes. `build/` may be a link to a cache folder. A full build to the GDS takes about 80 minutes on this machine with 14 threads (run 10: synthesis and placement 10 minutes, clock tree 4, global route with repair 35, detailed routing 31), and `make signoff` then adds about 20 minutes for the views, `signoff run` and the project's own checks. Release 1.0's `make signoff` took 1 hour 41 minutes from an empty build folder (run 13). `make route` and `make signoff` take their thread count from `THREADS`, which must be 14 or more for the router to use 14.
+Stages are redone when the content of their inputs changes. `build/` may be a link to a cache folder. `make route` and `make signoff` take their thread count from `THREADS`, which must be 14 or more for the router to use 14. Build times with 14 threads:
+
+| Build | Machine | Wall time |
+| --- | --- | --- |
+| release 1.0, `make signoff` from an empty build folder (run 13) | this machine, 15 cores, 47 GiB | 1 h 41 min: synthesis and placement 10 min, clock tree 4, global route with repair 34, detailed routing 29, then swap, fill, GDS, views and sign-off |
+| release 1.0, `make signoff` of a fresh clone of 6a670dc | another machine, core count and memory not recorded with the run | 3 h 28 min, detailed routing 68 min |
+| release 1.1 ECO from release 1.0's routed database (run 14) | this machine | 22.7 min to the GDS and views (route stage 15.5), then 19.6 min for `signoff run` and the project's checks |
+
+A clean-checkout `make signoff` of release 1.1 builds release 1.0 first, so it takes about the release 1.0 time plus the ECO, about 2 h 05 min on this machine by those figures; it has not been run.
 
 ## Layout of the repository
 
@@ -100,6 +117,7 @@ Stages are redone when the content of their inputs changes. `build/` may be a li
 | `tests/` | unit benches, model tests, scan and reset benches, cases and bad inputs |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | Yosys and OpenROAD stage scripts and settings |
+| `eco/` | the RTL and test patch of release 1.1 and the ECO's scripts |
 | `scripts/` | the project's checks, pictures and the sign-off driver |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.0 and release 1.1, and the locked limits |
 | `runs/` | run table, records, pictures and `signoff.csv` |
