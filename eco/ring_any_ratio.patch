@@ -1,5 +1,12 @@
 Register ring at any ratio of core_clk and ring_clk (release 1.1)
 
+Fixes the ring unit bench run tb_ring +seed=6,+core_ps=23000 (core_clk at
+23 ns), which failed on Verilator and Icarus in release 1.0: after a ring
+reset a stale access completed after a new request and a read returned 0.
+sensor_control now holds off its side of the handshake through a capture
+of the ring reset. The unit bench runs at core_clk of 1.111, 5, 10, 23 and
+100 ns, and the top bench gains ring_slow.
+
 diff --git a/design.json b/design.json
 index 58c1184..baa63dc 100644
 --- a/design.json
