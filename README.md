@@ -74,7 +74,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 ## Use
 
-The test command is `make ci`. It runs the model's tests and case check, the patched copy of the sources, the unit benches on it, `signoff run --only lock,design,bench,mutants,coverage` with release 1.1's configuration, the flow through global placement and scan stitching, the floorplan check with its bad case, `signoff run --early` on the placed database, and every project check on its bad input, and ends with a line of passed and failed steps. On a fresh clone of commit 8f4cf2c, `.ci/run` with an empty home folder passed all twelve steps in 19 minutes.
+The test command is `make ci`. It runs the model's tests and case check, the patched copy of the sources, the unit benches on it, `signoff run --only lock,design,bench,mutants,coverage` with release 1.1's configuration, the flow through global placement and scan stitching, the floorplan check with its bad case, `signoff run --early` on the placed database, and every project check on its bad input, and ends with a line of passed and failed steps. On fresh clones of commits 8f4cf2c and d6beb2d, `.ci/run` with an empty home folder passed all twelve steps in 19 and 17 minutes.
 
 | Command | Result |
 | --- | --- |
