@@ -145,14 +145,68 @@ Timing, sign-off and figures
 
 After that run, ``make check-fill`` on run 14 passed (the fill bus halves within 0.6 ps of run 13's slack), and ``make views-test-bad`` on run 14's views failed each of its four bad views as it must. ``make signoff`` now runs ``check-fill`` as well.
 
-Setup and hold are at least as good as in release 1.0. The worst slew pin is the same and is 0.1 ps slower, so its margin is 0.3 ps where it was 0.4 ps. Its net was not routed again by the ECO, and the cause of the 0.1 ps was not traced further. The throttle paths lost 0.1 and 1.0 ps and keep margins of about 170 ps and more.
+Setup and hold are at least as good as in release 1.0. The worst slew pin is the same and is 0.1 ps slower, so its margin is 0.3 ps where it was 0.4 ps. Its net (``net16998``, a BUFx2 driving seven AO32x1 inputs) was not routed again by the ECO, and its nodes and resistors in ``final.spef`` are the same in both releases. Its total capacitance rose from 32.4511 to 32.4537 fF: the ground capacitance of four nodes grew by 0.4 to 1.9 aF each, and the coupling at one of them to ``_13225_`` and ``net16837`` fell by 1.0 and 1.2 aF. Neither of those two nets changed, so the cause is another neighbouring wire that the router moved, which changed what the extractor sees around an untouched net. The throttle paths lost 0.1 and 1.0 ps and keep margins of about 170 ps and more.
 
 Run time
 --------
 
 The ECO took 22.7 minutes with 14 threads: synthesis of the patched copy 1.1 minutes, the logic stage 0.4, the route stage 15.5 (detailed routing 12.5, peak 24.5 GB), extraction 0.7, the swap stage 1.1, fill 0.3, the GDS 1.5 and the views 2.1. A full rebuild of release 1.0 to the GDS and the views took about 82 minutes with 14 threads on this machine (run 13, whose ``make signoff`` took 100.6 minutes with sign-off).
 
+Run 15: the release from a clean checkout
+-----------------------------------------
+
+Run 15 is release 1.1 built in one piece: a fresh clone of commit 710c68a beside the locked limits, an empty build folder, an empty home folder and ``make signoff THREADS=14 SIGNOFF_ARGS=--record``. It built release 1.0 to its routed database, then the ECO, its GDS and views, then ran ``signoff run`` and the project's checks. It started at 17:43:31 UTC and ended at 19:48:28 UTC, 2 hours 4 minutes 57 seconds of wall time, with a peak resident size of 24.8 GiB. Nothing else ran on the machine until its sign-off had started, and one DRC draw of ``signoff`` on 3 cores ran beside its clock tree and global route stages (17:59 to 18:08).
+
+.. code-block:: text
+
+   SIGNOFF PASS issue_scheduler-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   signoff: sign-off verdict SIGNOFF PASS, 0 of 10 steps failed
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 2:04:57
+   Maximum resident set size (kbytes): 25988556
+
+.. list-table:: Stages of run 15, from the log times of each stage
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - release 1.0, synthesis to detailed placement
+     - 10.8
+   * - release 1.0, clock tree
+     - 4.5
+   * - release 1.0, global route with repair
+     - 32.3
+   * - release 1.0, detailed routing
+     - 29.8
+   * - release 1.0, extraction, swap and fill
+     - 3.2
+   * - ECO, synthesis of the patched copy to the GDS and views
+     - 23.9
+   * - ``signoff run``
+     - 13.5
+   * - the project's checks
+     - 7.1
+
+Every figure of the sign-off report equals run 14's, apart from the bench's simulation time, and ``--record`` left ``runs/signoff.csv`` unchanged. The final DEF and SPEF are byte for byte run 14's, and a KLayout comparison of the two GDS files, layer by layer over the whole die, found no differing shape. The figures above and in the README are therefore those of both runs. ``[frozen]`` and the goals read:
+
+.. code-block:: text
+
+   frozen placement 0 changes
+   frozen clock_tree 0 changes
+   frozen listed 0 frozen.except names that match no change
+   goals cells_moved 0 (at most 0)
+   goals nets_rerouted 356 (at most 613)
+
+DRC draws on release 1.1
+------------------------
+
+``signoff`` runs the DRC deck on 40 of the die's 198 windows. A KLayout comparison of release 1.0's GDS (run 13) with release 1.1's, layer by layer, found differing shapes in 65 windows: wires and vias of M1 to M7, and the cells' own layers (gate cut, active, LIG, LISD, V0 and SDT) where cells were removed and added. Run 15's default draw took 16 of those windows. ``signoff run --only drc --seed N`` with seeds 12 to 28, each in an output folder of its own, then drew other windows: seed 12 on run 14's GDS and the rest on run 15's, whose geometry is the same. Every draw passed, with 22,999 to 29,008 markers in rules that stock blocks break too and none in any other rule. Counted by the position of each window's clip on a grid of 18 by 11, the eighteen draws covered all 65 changed windows and 172 of the 198 in all. The other 26 windows are unchanged from release 1.0 and were not drawn on release 1.1.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 472 s
+           note: 22999 markers lie in 15 rules that stock blocks break too, and are not judged
+
 What was not checked
 --------------------
 
-Partial writes of CONTROL and TRIM when a ring reset falls on the write's ``core_clk`` edge, crossing delays and resets shorter than the interface's minimum (findings T5 and T6) are not simulated. The ECO was run from a build folder that holds run 13's release 1.0 database, not from an empty one: a clean-checkout ``make signoff`` of release 1.1 has not been run.
+Partial writes of CONTROL and TRIM when a ring reset falls on the write's ``core_clk`` edge, crossing delays and resets shorter than the interface's minimum (findings T5 and T6) are not simulated. ``rtl`` leaves 126 of its 22,811 compare points (the banks' ``kind_q``, ``vec_a_q`` and ``vec_b_q`` registers) undecided by proof and compares them over 20,000 random cycles instead, as it did in release 1.0.

@@ -4,11 +4,11 @@
 
 ![Routed block](runs/routed.png)
 
-The picture shows the routed block of release 1.1 (run 14, `make picture-routed ROUTED_PICTURE_DB=build/eco/final.odb`), with every cell coloured by its unit, the 18 payload macros and the sensor outlined, the signal wires faint underneath and the power grid left out. The placed block of release 1.0 (run 13) is in `runs/placed.png` (`make picture`). Synthesis flattens the block, so a cell's unit is taken from its register or net name where it has one, and otherwise from the units of the cells it shares nets with. Cells that serve several units equally are grey.
+The picture shows the routed block of release 1.1 (run 14, whose layout run 15 repeats shape for shape, `make picture-routed ROUTED_PICTURE_DB=build/eco/final.odb`), with every cell coloured by its unit, the 18 payload macros and the sensor outlined, the signal wires faint underneath and the power grid left out. The placed block of release 1.0 (run 13) is in `runs/placed.png` (`make picture`). Synthesis flattens the block, so a cell's unit is taken from its register or net name where it has one, and otherwise from the units of the cells it shares nets with. Cells that serve several units equally are grey.
 
 ## Targets and results
 
-Release 1.1 is **signed off** on run 14 (`runs/09_eco_ring.rst`): `make signoff` ran the ECO on release 1.0's routed database, the GDS and the views, then `signoff run` with `signoff/issue_scheduler_eco.toml`, which ends on SIGNOFF PASS with 29 checks passing, `equiv`, `rtl` and `[frozen]` among them, and nothing pending, and the project's own checks, which all pass. Run 14 started from run 13's build of release 1.0 (`doc/release-1.0.rst`, commit 814c691, SIGNOFF PASS from an empty build folder). A `make signoff` of release 1.1 from a clean checkout and an empty build folder has not been run. The figures below are run 14's, which `signoff run --record` wrote to `runs/signoff.csv` under `issue_scheduler-eco`. Rows that name run 8 (`runs/05_closure.rst`) were not measured again.
+Release 1.1 is **signed off** on run 15 (`runs/09_eco_ring.rst`): a fresh clone of commit 710c68a, with an empty build folder and home folder, ran `make signoff THREADS=14 SIGNOFF_ARGS=--record`, which built release 1.0's routed database, ran the ECO on it, wrote the GDS and the views, and ran `signoff run` with `signoff/issue_scheduler_eco.toml` and the project's own checks. `signoff run` ended on SIGNOFF PASS with 29 checks passing, `equiv`, `rtl` and `[frozen]` among them, and nothing pending, and all ten steps passed. Run 14, the same ECO on run 13's build of release 1.0, gave the same figures, DEF and SPEF, and its `--record` wrote the rows of `issue_scheduler-eco` in `runs/signoff.csv`, which run 15's left unchanged. The figures below are those of runs 14 and 15. Rows that name run 8 (`runs/05_closure.rst`) were not measured again.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -29,7 +29,7 @@ Release 1.1 is **signed off** on run 14 (`runs/09_eco_ring.rst`): `make signoff`
 | IR drop at the sensor's pins | 1% (7 mV), VDD drop plus VSS rise | 0.648 mV (0.09%) | `scripts/check_ir_sensor.py` |
 | Power | 2 mW a macro, 0.4 mW sensor | 78.4 mW at TT on the workload; 53.9 mW of it in the payload macros (kit view) and 0.4 mW in the sensor | sign-off power |
 | Routing | M1 to M7, M8 and M9 power only | M2 to M7, 0 router violations | sign-off routing |
-| DRC and LVS | no error beyond a stock block's | DRC pass (deck on 40 of 198 windows; 25,771 markers only in 17 rules that stock blocks break too); LVS pass by tracing, the kit has no LVS deck | sign-off drc, lvs |
+| DRC and LVS | no error beyond a stock block's | DRC pass (deck on 40 of 198 windows; 25,771 markers only in 17 rules that stock blocks break too), and 17 more draws pass, 172 windows in all with every window that the ECO changed; LVS pass by tracing, the kit has no LVS deck | sign-off drc, lvs |
 | Scan | 15 core chains and 1 ring chain, shift through every chain | 16 chains, 6,506 scan flops, every pattern passes on the final netlist | `scripts/scan_shift.py` |
 | Unknowns after reset | no control output unknown | none on the RTL and the final netlist | `scripts/reset_x.py` |
 | Coverage | 90% of lines and branches | 100% lines, 99.3% branches; mutants 96.7%, 100% in control | sign-off coverage, in CI |
@@ -43,19 +43,19 @@ The RTL was frozen at commit 0cf326f and released as 1.0. Release 1.0's RTL and 
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model and its cases, the RTL and its self-checking bench (twelve runs; coverage and mutants in CI), the constraints for `func` and `shift`, and the flow from synthesis to a routed, filled database with DEF, netlist, SPEF, GDS and the hand-off views, which are read back into a test level of their own. Release 1.0 closed timing, slew, IR and DRC on the frozen RTL (`runs/05_closure.rst` to `runs/08_vt_swap.rst`). Release 1.1 fixed the register ring at any clock ratio through a reviewed change of the plan and interface, a patch of the RTL and tests, and an ECO on release 1.0's routed database that ends on SIGNOFF PASS with `equiv`, `rtl` and `[frozen]` passing (`runs/09_eco_ring.rst`). The Liberty views now carry an early view for each corner, and the views test compares hold at every port. The project's own checks pass on run 14, and each is seen to fail on a bad input (`make check-scripts-bad`, in CI). No file under `signoff/` lists a pending item.
+Closed: the specification (`doc/`), the reference model and its cases, the RTL and its self-checking bench (twelve runs; coverage and mutants in CI), the constraints for `func` and `shift`, and the flow from synthesis to a routed, filled database with DEF, netlist, SPEF, GDS and the hand-off views, which are read back into a test level of their own. Release 1.0 closed timing, slew, IR and DRC on the frozen RTL (`runs/05_closure.rst` to `runs/08_vt_swap.rst`). Release 1.1 fixed the register ring at any clock ratio through a reviewed change of the plan and interface, a patch of the RTL and tests, and an ECO on release 1.0's routed database that ends on SIGNOFF PASS with `equiv`, `rtl` and `[frozen]` passing (`runs/09_eco_ring.rst`). The Liberty views now carry an early view for each corner, and the views test compares hold at every port. The project's own checks pass on runs 14 and 15, and each is seen to fail on a bad input (`make check-scripts-bad`, in CI). No file under `signoff/` lists a pending item.
 
 Open:
 
-- A `make signoff` of release 1.1 from a clean checkout and an empty build folder has not been run. Run 14 started from run 13's build of release 1.0.
 - The ECO's routing moved 135 neighbouring nets, 57 of them more than 5 um from any changed net and 37 of them clock nets. A net that only loses a load is routed again in full, and the router's repair rips up the nets in its windows. Keeping such wires, connecting new loads to the nearest branch and holding the other nets as special nets are not done (`runs/09_eco_ring.rst`).
-- `signoff` runs the DRC deck on a draw of 40 of the die's 198 windows. On run 13's GDS, eleven more draws passed too and, with the default draw, covered about 165 windows; about 33 have not been checked. No extra draw was run on release 1.1.
+- `signoff` runs the DRC deck on a draw of 40 of the die's 198 windows. Release 1.1's layout differs from release 1.0's in 65 windows, and its default draw took 16 of them. Seventeen more draws (`--only drc --seed 12` to `28`) passed on release 1.1's GDS and, with the default draw, covered all 65 and 172 of the 198 windows in all; 26 unchanged windows were not drawn on release 1.1. On release 1.0's GDS, twelve draws had covered about 165.
 - `fill_stage` was planned at mid-width. The layout puts its 256 data flip-flops at the west edge and its 24 control flip-flops at the east edge, and both halves meet their budgets (`make check-fill`, `doc/plan.rst`). Moving it waits for a full re-implementation.
 - The routing ECO stage of release 1.0 (`make eco`), for timing repair that adds or resizes cells, is not in the chain to the GDS (`runs/07_release.rst`).
 
 Known weaknesses:
 
-- Thin margins: slew at SS is 0.3 ps inside its limit, 0.1 ps less than in release 1.0, and hold inside the block is +8.4 ps.
+- Thin margins: slew at SS is 0.3 ps inside its limit, and hold inside the block is +8.4 ps. The slew pin lost 0.1 ps in the ECO although its net kept its wire, because a neighbouring wire that the router moved changed the net's extracted capacitance by 2.6 aF.
+- `rtl` leaves 126 of its 22,811 compare points undecided by proof (the banks' `kind_q`, `vec_a_q` and `vec_b_q` registers) and compares them over 20,000 random cycles instead, in release 1.0 and 1.1 alike.
 - The ECO's logic stage finds changed registers by random simulation over 16,384 vectors and by the leaves that each cone reads. Its first version, with 4,096 vectors and no leaf comparison, missed 8 registers, which `equiv` then found. `equiv` is the proof.
 - The crossing delays and resets shorter than the interface's minimum (review findings T5 and T6) are stated in the interface and not simulated, because RTL simulation has no crossing delay.
 - The placement estimate of wire delay is far from the global route's: run 8 went from -1.1 ps at the clock tree to -195.0 ps on the global route before repair, so most of the repair falls to global routing, which takes about half an hour.
@@ -102,8 +102,7 @@ Stages are redone when the content of their inputs changes. `build/` may be a li
 | release 1.0, `make signoff` from an empty build folder (run 13) | this machine, 15 cores, 47 GiB | 1 h 41 min: synthesis and placement 10 min, clock tree 4, global route with repair 34, detailed routing 29, then swap, fill, GDS, views and sign-off |
 | release 1.0, `make signoff` of a fresh clone of 6a670dc | another machine, core count and memory not recorded with the run | 3 h 28 min, detailed routing 68 min |
 | release 1.1 ECO from release 1.0's routed database (run 14) | this machine | 22.7 min to the GDS and views (route stage 15.5), then 19.6 min for `signoff run` and the project's checks |
-
-A clean-checkout `make signoff` of release 1.1 builds release 1.0 first, so it takes about the release 1.0 time plus the ECO, about 2 h 05 min on this machine by those figures; it has not been run.
+| release 1.1, `make signoff` from an empty build folder (run 15) | this machine, 15 cores, 47 GiB | 2 h 05 min, peak 24.8 GiB: release 1.0 to its filled database 80.5 min (global route with repair 32, detailed routing 30), the ECO to its GDS and views 24, `signoff run` 13.5, the project's checks 7 |
 
 ## Layout of the repository
 
