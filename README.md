@@ -48,7 +48,7 @@ Closed: the specification (`doc/`), the reference model and its cases, the RTL a
 Open:
 
 - The ECO's routing moved 135 neighbouring nets, 57 of them more than 5 um from any changed net and 37 of them clock nets. A net that only loses a load is routed again in full, and the router's repair rips up the nets in its windows. Keeping such wires, connecting new loads to the nearest branch and holding the other nets as special nets are not done (`runs/09_eco_ring.rst`).
-- `signoff` runs the DRC deck on a draw of 40 of the die's 198 windows. Release 1.1's layout differs from release 1.0's in 65 windows, and its default draw took 16 of them. Seventeen more draws (`--only drc --seed 12` to `28`) passed on release 1.1's GDS and, with the default draw, covered all 65 and 172 of the 198 windows in all; 26 unchanged windows were not drawn on release 1.1. On release 1.0's GDS, twelve draws had covered about 165.
+- `signoff` runs the DRC deck on a draw of 40 of the die's 198 windows. Release 1.1's layout differs from release 1.0's in 65 windows, and its default draw took 16 of them. Seventeen more draws (`--only drc --seed 12` to `28`) passed on release 1.1's GDS and, with the default draw, covered all 65 and 172 of the 198 windows in all. The other 26 windows are unchanged and were not drawn on release 1.1. On release 1.0's GDS, twelve draws had covered about 165.
 - `fill_stage` was planned at mid-width. The layout puts its 256 data flip-flops at the west edge and its 24 control flip-flops at the east edge, and both halves meet their budgets (`make check-fill`, `doc/plan.rst`). Moving it waits for a full re-implementation.
 - The routing ECO stage of release 1.0 (`make eco`), for timing repair that adds or resizes cells, is not in the chain to the GDS (`runs/07_release.rst`).
 
@@ -74,7 +74,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 ## Use
 
-The test command is `make ci`. It runs the model's tests and case check, the patched copy of the sources, the unit benches on it, `signoff run --only lock,design,bench,mutants,coverage` with release 1.1's configuration, the flow through global placement and scan stitching, the floorplan check with its bad case, `signoff run --early` on the placed database, and every project check on its bad input, and ends with a line of passed and failed steps. On fresh clones of commits 8f4cf2c and d6beb2d, `.ci/run` with an empty home folder passed all twelve steps in 19 and 17 minutes.
+The test command is `make ci`. It runs the model's tests and case check, the patched copy of the sources, the unit benches on it, `signoff run --only lock,design,bench,mutants,coverage` with release 1.1's configuration, the flow through global placement and scan stitching, the floorplan check with its bad case, `signoff run --early` on the placed database, and every project check on its bad input, and ends with a line of passed and failed steps. On fresh clones of commits 8f4cf2c, d6beb2d and 0091569, `.ci/run` with an empty home folder passed all twelve steps in 19, 17 and 21 minutes.
 
 | Command | Result |
 | --- | --- |
