@@ -179,11 +179,12 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/klayout.lyt
 		|| (tail -20 $(BUILD)/logs/final_gds.log; exit 1)
 	@grep -n "ERROR" $(BUILD)/logs/final_gds.log && exit 1 || echo "gds: wrote $@"
 
-# Functional ECO on the released layout
-# Release 1.0 is built above from the RTL and scripts as they were released.
-# The ECO applies the patches in eco/ to a copy of the sources, synthesizes
-# the copy, and changes release 1.0's routed database by script. Its later
-# stages are the flow's own, run in the ECO's build folder.
+# Functional ECO on the routed layout
+# The flow above builds the release from its sources. A later functional
+# change is an ECO: its RTL and test change is a patch in eco/, applied to
+# a copy of the sources, which is synthesized, and the ECO's scripts change
+# the routed database of this build. Its later stages are the flow's own,
+# run in the ECO's build folder.
 ECO = build/eco
 ECO_TREE = $(ECO)/tree
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -193,7 +194,7 @@ ECO_RTL = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_TRE
 ECO_STAGE = BUILD=$(ECO) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log $(ECO)/logs/$(1).log flow/$(1).tcl
 ECO_OLD = -o $(ECO)/final.odb -o $(ECO)/final.def -o $(ECO)/final.v
 
-.PHONY: eco-tree eco-synth eco-logic eco-route eco-final eco-handoff signoff-1.0
+.PHONY: eco-tree eco-synth eco-logic eco-route eco-final eco-handoff
 
 eco-tree: $(ECO_TREE)/design.json
 eco-synth: $(ECO)/1_synth.v
@@ -418,12 +419,7 @@ check-scripts-bad: $(BAD_DB)
 
 # Full sign-off: every stage to GDS and the views, the command, and the
 # project's own checks of the targets that the command does not measure
-signoff: $(ECO)/handoff.done
-	BUILD=$(ECO) SIGNOFF_CONFIG=signoff/issue_scheduler_eco.toml SIGNOFF_OUT=build/signoff/issue_scheduler-eco \
-		DESIGN=$(ECO_TREE)/design.json MAKE_OLD="$(ECO_OLD)" bash scripts/run_signoff.sh
-
-# Release 1.0 as it was signed off
-signoff-1.0: gds views
+signoff: gds views
 	bash scripts/run_signoff.sh
 
 signoff-ci:

@@ -45,7 +45,8 @@
       "+test=ring +seed=3",
       "+test=core_reset +seed=4",
       "+test=ring_reset +seed=5",
-      "+test=predicates +seed=6"
+      "+test=predicates +seed=6",
+      "+test=ring_slow +seed=7 +period_ns=23"
     ]
   },
   "spec": "doc/interface.rst",

@@ -268,6 +268,7 @@ module issue_scheduler
   sensor_control u_sensor_control (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .ring_reset_n    (ring_reset_n),
     .req             (ring_req),
     .req_write       (ring_req_write),
     .req_addr        (ring_req_addr),

@@ -3,6 +3,7 @@
 module sensor_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ring_reset_n,
   input  logic        req,
   input  logic        req_write,
   input  logic [5:0]  req_addr,
@@ -24,6 +25,7 @@ module sensor_control (
   localparam logic [5:0] WORD_WARN_COUNT = 6'h04;
 
   logic        req_seen;
+  logic        ring_held_n;
   logic        armed_q;
   logic        ack_q;
   logic        access;
@@ -33,6 +35,17 @@ module sensor_control (
   logic [7:0]  trim_q;
   logic [9:0]  temp_q;
   logic        temp_seen_q;
+
+  // Capture the ring reset
+  // The core side stops at once when the ring resets and resumes only after
+  // u_req_sync has refilled, so that a slow core_clk never performs the old
+  // request with the held registers of a new one.
+  reset_sync u_ring_reset_capture (
+    .clk       (clk),
+    .rst_in_n  (ring_reset_n),
+    .test_mode (1'b0),
+    .rst_out_n (ring_held_n)
+  );
 
   // Synchronize the request
   // The synchronizer is not reset, so that after a reset it shows the true level of req.
@@ -53,7 +66,7 @@ module sensor_control (
   end
 
   // Perform each request once
-  assign access = armed_q & req_seen & ~ack_q;
+  assign access = armed_q & req_seen & ~ack_q & ring_held_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -128,3 +128,10 @@ sources.VSS = [
   ["M9", 134.46, 7.16], ["M9", 134.46, 27.16], ["M9", 134.46, 47.16], ["M9", 134.46, 67.16], ["M9", 134.46, 87.16],
   ["M9", 154.46, 7.16], ["M9", 154.46, 27.16], ["M9", 154.46, 47.16], ["M9", 154.46, 67.16], ["M9", 154.46, 87.16],
 ]
+
+# Release targets
+# Release 1.2 recovers power: at most 76.0 mW at TT on the workload, against
+# 78.37 mW in release 1.1.
+[[goal]]
+figure = "power_mw"
+max = 76.0

@@ -65,6 +65,7 @@ module tb_issue_scheduler;
   bit    random_latency = 1'b0;
   bit    trace = 1'b0;
   int    cycle_limit = 20000;
+  int    ring_timeout = RING_TIMEOUT;
 
   // Draw random numbers here, not with $urandom, which gate runs reseed
   logic [31:0] random_state = 32'h2545_f491;
@@ -1609,7 +1610,7 @@ module tb_issue_scheduler;
         report_error($sformatf("packet to %h was not forwarded", flight_addr));
         ring_outstanding = 1'b0;
         ring_done = 1'b1;
-      end else if (ring_cycle > ring_sent_cycle + RING_TIMEOUT) begin
+      end else if (ring_cycle > ring_sent_cycle + ring_timeout) begin
         report_error($sformatf("no response to the %s of %h", flight_write ? "write" : "read", flight_addr));
         ring_outstanding = 1'b0;
         ring_done = 1'b1;
@@ -2475,6 +2476,13 @@ module tb_issue_scheduler;
     traffic_mix = MIX_GENERAL;
     traffic_left = 600;
     traffic_gap = 40;
+    ring_registers();
+    traffic_left = 0;
+    wait_idle();
+  endtask
+
+  // Register accesses and forwarded packets
+  task automatic ring_registers();
 
     // Read identity and reset values
     report_progress("ring: identity and reset values");
@@ -2557,8 +2565,6 @@ module tb_issue_scheduler;
         default: ring_write(REG_TRIM, next_random());
       endcase
     end
-    traffic_left = 0;
-    wait_idle();
   endtask
 
   // Core reset in mid-traffic at several phases
@@ -2723,16 +2729,46 @@ module tb_issue_scheduler;
 
   // Ring reset in mid-access while the core keeps scheduling
   task automatic test_ring_reset();
-    real delays [5];
-    real lengths [5];
-    logic [31:0] previous;
-    logic [31:0] written;
-    delays = '{0.3, 4.1, 11.7, 23.0, 36.5};
-    lengths = '{1.3, 0.2, 2.3, 3.3, 5.3};
     start_core();
     traffic_mix = MIX_GENERAL;
     traffic_left = 2000;
     traffic_gap = 20;
+    ring_reset_rounds();
+    traffic_left = 0;
+    wait_idle();
+  endtask
+
+  // Register accesses and ring resets in mid-access with core_clk slower than ring_clk
+  task automatic test_ring_slow();
+    if (period_ns <= ring_period_ns) begin
+      report_error($sformatf("ring_slow needs core_clk slower than ring_clk, got %.3f ns", period_ns));
+    end
+    start_core();
+    traffic_mix = MIX_GENERAL;
+    traffic_left = 300;
+    traffic_gap = 20;
+    ring_registers();
+    ring_reset_rounds();
+    traffic_left = 0;
+    wait_idle();
+  endtask
+
+  // Ring resets at five points of a CONTROL write, then accesses from the first cycle after each
+  task automatic ring_reset_rounds();
+    real delays [5];
+    real lengths [5];
+    real stretch;
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic outcome;
+    delays = '{0.3, 4.1, 11.7, 23.0, 36.5};
+    lengths = '{1.3, 0.2, 2.3, 3.3, 5.3};
+
+    // Stretch the reset points over the longer access of a slow core_clk
+    stretch = 1.0;
+    if (period_ns > 1.111) begin
+      stretch = (10.0 * ring_period_ns + 8.0 * period_ns) / (10.0 * ring_period_ns + 8.0 * 1.111);
+    end
     for (int round = 0; round < 5; round++) begin
       wait_cycles(40);
       previous = control_value;
@@ -2747,11 +2783,20 @@ module tb_issue_scheduler;
       while (!ring_outstanding) begin
         @(posedge ring_clk);
       end
-      #(delays[round]);
-      report_progress($sformatf("ring reset %.1f ns into a CONTROL write, for %.1f ring cycles", delays[round],
+      #(delays[round] * stretch);
+      report_progress($sformatf("ring reset %.1f ns into a CONTROL write, for %.1f ring cycles", delays[round] * stretch,
                                 lengths[round]));
       sensor_settle = NEVER;
       ring_reset_assert();
+
+      // Take the sensor enable that the reset left, seen by the sensor one core_clk edge later
+      fork
+        begin
+          @(posedge core_clk);
+          #(drive_delay_ns);
+          outcome = enable_applied;
+        end
+      join_none
       wait_background();
       if (!ring_dropped) begin
         report_progress("the write was answered before the reset");
@@ -2768,11 +2813,13 @@ module tb_issue_scheduler;
         default: ring_read(REG_TRIM);
       endcase
       ring_read_control(previous, written);
+      if (control_value[1] !== outcome || enable_applied !== outcome) begin
+        report_error($sformatf("CONTROL %h and sensor enable %b after the ring reset, but the enable was %b at the reset",
+                               control_value, enable_applied, outcome));
+      end
       ring_write(REG_CONTROL, 32'h3);
       ring_read(REG_CONTROL);
     end
-    traffic_left = 0;
-    wait_idle();
   endtask
 
   // Read CONTROL when it may hold either of two values
@@ -2845,11 +2892,17 @@ module tb_issue_scheduler;
     core_low_ns = period_ns - core_high_ns;
     drive_delay_ns = period_ns / 4.0;
     sample_delay_ns = period_ns * 0.75 - 0.02;
-    if (test_name inside {"ring", "core_reset", "ring_reset"}) begin
+    if (test_name inside {"ring", "core_reset", "ring_reset", "ring_slow"}) begin
       ring_period_ns = 10.037;
       ring_phase_ns = 1.0 + 0.71 * $itor(seed % 7);
     end
-    random_mode = test_name inside {"random", "random2", "core_reset", "ring_reset", "ring", "predicates"};
+
+    // Allow a ring response 10 ring_clk cycles plus 12 core_clk cycles, and never less than RING_TIMEOUT
+    ring_timeout = 10 + $rtoi($ceil(12.0 * period_ns / ring_period_ns));
+    if (ring_timeout < RING_TIMEOUT) begin
+      ring_timeout = RING_TIMEOUT;
+    end
+    random_mode = test_name inside {"random", "random2", "core_reset", "ring_reset", "ring", "ring_slow", "predicates"};
     random_latency = test_name inside {"random", "random2"};
 
     // Hold inputs quiet before reset
@@ -2915,6 +2968,7 @@ module tb_issue_scheduler;
       "ring": test_ring();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
+      "ring_slow": test_ring_slow();
       "predicates": test_predicates();
       default: begin
         report_error($sformatf("unknown test %s", test_name));

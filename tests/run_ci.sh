@@ -31,17 +31,14 @@ step() {
 step model_tests python3 -m pytest -q tests/model
 step model_cases python3 model/make_cases.py --check
 
-# Patched copy of the sources for release 1.1
-step eco_tree make eco-tree
-
-# Unit benches, the wrappers and the ring from the patched copy
-step unit_wrappers_ring bash build/eco/tree/tests/unit/run.sh
-step unit_wrappers_ring_faults bash build/eco/tree/tests/unit/run.sh --broken
+# Unit benches
+step unit_wrappers_ring bash tests/unit/run.sh
+step unit_wrappers_ring_faults bash tests/unit/run.sh --broken
 step unit_bank bash tests/unit/bank/run.sh
 step unit_dispatch python3 tests/unit/dispatch/run_unit.py
 
-# Sign-off of release 1.1: lock, design, bench, mutants and coverage
-step signoff_function signoff run signoff/issue_scheduler_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+# Sign-off: lock, design, bench, mutants and coverage
+step signoff_function signoff run signoff/issue_scheduler.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 # Flow through global placement and scan stitching, and the floorplan check
 step flow make ci-flow

@@ -28,12 +28,14 @@ seeds_of() {
   case $1 in
     tb_fill_stage) echo "+seed=1 +seed=2" ;;
     tb_throttle) echo "+seed=1 +seed=2 +seed=3" ;;
-    tb_ring) echo "+seed=1 +seed=2 +seed=3 +seed=4 +seed=5,+core_ps=5000 +seed=6,+core_ps=23000" ;;
+    tb_ring) echo "+seed=1 +seed=2 +seed=3 +seed=4 +seed=5,+core_ps=5000 +seed=6,+core_ps=23000" \
+                  "+seed=7,+core_ps=10000 +seed=9,+core_ps=10000 +seed=8,+core_ps=100000" ;;
     *) echo "+seed=1" ;;
   esac
 }
 
-# One planted fault for each bench: file, text, replacement
+# Planted faults of a bench, one a line: file, text, replacement, and the run that must catch it
+# (the bench's first run if empty)
 fault_of() {
   case $1 in
     tb_reset_sync) echo "rtl/reset_sync.sv|.SETN   (rst_in_n),|.SETN   (1'b1)," ;;
@@ -41,7 +43,9 @@ fault_of() {
     tb_throttle) echo "rtl/throttle.sv|HOLD_CYCLES = 8;|HOLD_CYCLES = 7;" ;;
     tb_payload_ram) echo "views/fakeregfile_32x46.v|(mem\[waddr_in\] \& ~wmask_in)|mem[waddr_in]" ;;
     tb_droop_sensor) echo "views/droop_sensor_model.sv|cycle_count + 1 >= temp_period|cycle_count >= temp_period" ;;
-    tb_ring) echo "rtl/ring_node.sv|\& core_running \& core_held_n;|\& core_running;" ;;
+    tb_ring)
+      echo "rtl/ring_node.sv|\& core_running \& core_held_n;|\& core_running;|"
+      echo "rtl/sensor_control.sv|~ack_q \& ring_held_n;|~ack_q;|+seed=8,+core_ps=100000" ;;
   esac
 }
 
@@ -82,40 +86,43 @@ is_listed() {
   grep -q "^$1 $2 $3 " "$unit/pending" 2>/dev/null
 }
 
-# With --broken, run each bench once on a copy that holds its planted fault, which the bench must catch
+# With --broken, run each planted fault once on a copy of the tree, and the bench must catch it
 if [ "${1:-}" = "--broken" ]; then
   for bench in $benches; do
-    folder="$build/broken/$bench"
-    rm -rf "$folder"
-    mkdir -p "$folder"
-    cp -r "$root/rtl" "$root/views" "$root/tb" "$folder/"
+    number=0
+    while IFS='|' read -r file text replacement args <&3; do
+      number=$((number + 1))
+      folder="$build/broken/$bench.$number"
+      rm -rf "$folder"
+      mkdir -p "$folder"
+      cp -r "$root/rtl" "$root/views" "$root/tb" "$folder/"
 
-    # Plant the fault and make sure that it landed
-    IFS='|' read -r file text replacement <<< "$(fault_of "$bench")"
-    sed -i "s/$text/$replacement/" "$folder/$file"
-    if cmp -s "$root/$file" "$folder/$file"; then
-      echo "FAIL $bench: fault not planted in $file"
-      failed=$((failed + 1))
-      missed+=("$bench fault")
-      continue
-    fi
+      # Plant the fault and make sure that it landed
+      sed -i "s/$text/$replacement/" "$folder/$file"
+      if cmp -s "$root/$file" "$folder/$file"; then
+        echo "FAIL $bench: fault $number not planted in $file"
+        failed=$((failed + 1))
+        missed+=("$bench fault $number")
+        continue
+      fi
 
-    echo "building $bench with a fault in $file"
-    if ! build_bench verilator "$bench" "$folder" "$(sources_of "$bench" "$folder")"; then
-      echo "FAIL $bench: faulty copy does not build, see $folder/build.log"
-      failed=$((failed + 1))
-      missed+=("$bench fault")
-      continue
-    fi
-    args=$(seeds_of "$bench" | cut -d' ' -f1)
-    if run_seed verilator "$folder" "$bench" "$args" "$folder/run.log"; then
-      echo "FAIL $bench: passed with the fault"
-      failed=$((failed + 1))
-      missed+=("$bench fault")
-    else
-      echo "pass $bench: caught the fault ($(grep -m1 FAIL "$folder/run.log"))"
-      passed=$((passed + 1))
-    fi
+      echo "building $bench with fault $number in $file"
+      if ! build_bench verilator "$bench" "$folder" "$(sources_of "$bench" "$folder")"; then
+        echo "FAIL $bench: copy with fault $number does not build, see $folder/build.log"
+        failed=$((failed + 1))
+        missed+=("$bench fault $number")
+        continue
+      fi
+      [ -n "$args" ] || args=$(seeds_of "$bench" | cut -d' ' -f1)
+      if run_seed verilator "$folder" "$bench" "$args" "$folder/run.log"; then
+        echo "FAIL $bench $args: passed with fault $number"
+        failed=$((failed + 1))
+        missed+=("$bench fault $number")
+      else
+        echo "pass $bench $args: caught fault $number ($(grep -m1 FAIL "$folder/run.log"))"
+        passed=$((passed + 1))
+      fi
+    done 3<<< "$(fault_of "$bench")"
   done
   echo "$passed passed, $failed failed"
   for miss in "${missed[@]}"; do

@@ -1,6 +1,6 @@
 # issue_scheduler
 
-`issue_scheduler` is the integer issue scheduler of a wide out-of-order core. It takes up to four renamed micro-ops per cycle from rename, fuses an inserted select with its producer, holds the micro-ops in six issue banks of six entries (one bank per issue port) and grants the oldest ready entry of each bank every cycle, reading its 138-bit payload from the bank's three payload macros. The power team's droop and thermal sensor sits inside it, and the L2-to-fetch fill bus passes through it. It is one flat ASAP7 block with 18 `fakeregfile_32x46` macros, timed at 900 MHz at SS, 0.63 V, 100 C. Release 1.1 (`doc/release-1.1.rst`) is a functional ECO on release 1.0's routed database that makes the register ring work at any ratio of `core_clk` to `ring_clk`.
+`issue_scheduler` is the integer issue scheduler of a wide out-of-order core. It takes up to four renamed micro-ops per cycle from rename, fuses an inserted select with its producer, holds the micro-ops in six issue banks of six entries (one bank per issue port) and grants the oldest ready entry of each bank every cycle, reading its 138-bit payload from the bank's three payload macros. The power team's droop and thermal sensor sits inside it, and the L2-to-fetch fill bus passes through it. It is one flat ASAP7 block with 18 `fakeregfile_32x46` macros, timed at 900 MHz at SS, 0.63 V, 100 C. Release 1.1 (`doc/release-1.1.rst`) is a functional ECO on release 1.0's routed database that makes the register ring work at any ratio of `core_clk` to `ring_clk`. The sources in this tree are release 1.1's, and release 1.2, a power and area recovery in a full re-implementation from them, is in progress (`doc/plan.rst`, section Power and area recovery). Until release 1.2 signs off, the figures below are release 1.1's.
 
 ![Routed block](runs/routed.png)
 
@@ -37,9 +37,21 @@ Release 1.1 is **signed off** on run 15 (`runs/09_eco_ring.rst`): a fresh clone 
 | ECO on release 1.0 | no start cell moved | cells_moved 0, cells_added 76, cells_removed 54, nets_rerouted 356 (target at most 613) | sign-off frozen and goals |
 | Hand-off views | read back at a test level | abstract placed and 16 of 16 sampled pins routed; Liberty and its early view within 1.51 ps of the netlist at three corners, hold at every port included; each of four bad views fails | `make views-test`, `make views-test-bad` |
 
-## RTL freeze and the ECO
+## Releases and the ECO flow
 
-The RTL was frozen at commit 0cf326f and released as 1.0. Release 1.0's RTL and flow scripts stay as they are, so that `make gds` still builds release 1.0's routed database. Later changes are ECOs: the RTL and test change is a patch in `eco/` (`eco/ring_any_ratio.patch`), which `make eco-tree` applies to a copy in `build/eco/tree`, and the ECO's scripts (`eco/eco_logic.py`, `eco/eco_route.tcl`) change release 1.0's routed database, with its own sign-off configuration (`signoff/issue_scheduler_eco.toml`), the same limits, a `[frozen]` table and its own targets. The change of release 1.1 names its failing run (`tb_ring` at `core_clk` 23 ns) in its commit and run record.
+The RTL was frozen at commit 0cf326f and released as 1.0 (commit 814c691). Release 1.1 (commit 710c68a) changed it by an ECO: the RTL and test change was a patch in `eco/`, which `make eco-tree` applied to a copy of the sources, and the ECO's scripts (`eco/eco_logic.py`, `eco/eco_route.tcl`) changed release 1.0's routed database, with a sign-off configuration of its own that held a `[frozen]` table. The change names its failing run (`tb_ring` at `core_clk` 23 ns) in its commit and run record.
+
+The patch is now applied to `rtl/`, `tb/`, `tests/` and `design.json`, so the tree's sources are release 1.1's and `make gds` builds them from synthesis, with nothing patched at build time. The ECO scripts and the `eco-*` targets stay as the flow for the next functional change, which adds its patch to `eco/` and a sign-off configuration with its `[frozen]` table (`eco/frozen_except.py` prints the list of changed cells).
+
+Each earlier release is built from its own commit, in a worktree or clone of its own with an empty build folder:
+
+```
+git worktree add ../issue_scheduler-1.1 710c68a
+cd ../issue_scheduler-1.1
+make signoff THREADS=14
+```
+
+At 710c68a, `make signoff` builds release 1.0's routed database, runs the ECO of release 1.1 on it and signs off with `signoff/issue_scheduler_eco.toml`. At 814c691, `make signoff` builds and signs off release 1.0. Both read the locked limits beside the checkout as they were at their release, and the bench lock of release 1.1's sources fails at 814c691, whose bench is release 1.0's.
 
 ## What is closed and what is open
 
@@ -74,15 +86,14 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 ## Use
 
-The test command is `make ci`. It runs the model's tests and case check, the patched copy of the sources, the unit benches on it, `signoff run --only lock,design,bench,mutants,coverage` with release 1.1's configuration, the flow through global placement and scan stitching, the floorplan check with its bad case, `signoff run --early` on the placed database, and every project check on its bad input, and ends with a line of passed and failed steps. On fresh clones of commits 8f4cf2c, d6beb2d and 0091569, `.ci/run` with an empty home folder passed all twelve steps in 19, 17 and 21 minutes.
+The test command is `make ci`. It runs the model's tests and case check, the unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching, the floorplan check with its bad case, `signoff run --early` on the placed database, and every project check on its bad input, and ends with a line of passed and failed steps. On fresh clones of commits 8f4cf2c, d6beb2d and 0091569, `.ci/run` with an empty home folder passed all twelve steps in 19, 17 and 21 minutes.
 
 | Command | Result |
 | --- | --- |
-| `make signoff` | release 1.0 to its routed database, the ECO of release 1.1, its GDS and views, then `signoff run` with `signoff/issue_scheduler_eco.toml` and the project's own checks, with a summary (`SIGNOFF_ARGS=--record` records) |
-| `make signoff-1.0` | release 1.0's GDS and views, `signoff run` with `signoff/issue_scheduler.toml` and the project's checks, as release 1.0 was signed off |
-| `make eco-tree`, `eco-synth`, `eco-logic`, `eco-route`, `eco-final`, `eco-handoff` | the ECO's stages in `build/eco/`: the patched copy, its synthesis, the logic change, the routing, extraction with the swap and fill, and the GDS and views |
-| `make gds` | release 1.0: synthesis through detailed routing, fill and the GDS in `build/flow/` |
-| `make views` | release 1.0's LEF abstract, Liberty at SS, TT and FF with their early views, netlist, SPEF, SDC and GDS in `build/flow/views/` |
+| `make signoff` | every stage to the GDS and views, then `signoff run` with `signoff/issue_scheduler.toml` and the project's own checks, with a summary (`SIGNOFF_ARGS=--record` records) |
+| `make eco-tree`, `eco-synth`, `eco-logic`, `eco-route`, `eco-final`, `eco-handoff` | the ECO flow's stages in `build/eco/`: the patched copy, its synthesis, the logic change, the routing, extraction with the swap and fill, and the GDS and views |
+| `make gds` | synthesis through detailed routing, fill and the GDS in `build/flow/` |
+| `make views` | the LEF abstract, Liberty at SS, TT and FF with their early views, netlist, SPEF, SDC and GDS in `build/flow/views/` |
 | `make views-test` | the views read back: the abstract placed and routed to at a test level, the Liberty against the netlist and SPEF at SS, TT and FF |
 | `make views-test-bad` | the views test on a moved pin, a scaled arc, an SDC that sources a tool's file and an early view with the late arcs, each of which must fail it |
 | `make views-tables` | the pin, clock, feed point and scan tables of the integration notes, from the views |
@@ -90,7 +101,7 @@ The test command is `make ci`. It runs the model's tests and case check, the pat
 | `make eco` | the routing ECO stage: timing repair, then detailed routing of the changed nets, with the other nets' wires kept (not in the chain to the GDS) |
 | `make ci` | the checks above |
 | `make scan-sim`, `make reset-x` | scan shift through every chain and the four-state reset run on the final netlist |
-| `make check-slvt`, `check-sensor`, `report-clock`, `check-ir-sensor`, `check-throttle`, `check-fill` | the project's checks on the final database and the last sign-off run; `BUILD=build/eco` with `-o build/eco/final.odb` for release 1.1 |
+| `make check-slvt`, `check-sensor`, `report-clock`, `check-ir-sensor`, `check-throttle`, `check-fill` | the project's checks on the final database and the last sign-off run |
 | `make check-scripts-bad` | each project check on its bad input |
 | `make picture`, `make picture-routed`, `make drop-map` | the pictures in `runs/`, from `PLACED_PICTURE_DB` and `ROUTED_PICTURE_DB` when given |
 | `make bank-placement` | each bank's cells and matrix registers against its macro column, and the sensor's distance from the matrix centre, on `PLACED_DB` |
@@ -116,7 +127,7 @@ Stages are redone when the content of their inputs changes. `build/` may be a li
 | `tests/` | unit benches, model tests, scan and reset benches, cases and bad inputs |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | Yosys and OpenROAD stage scripts and settings |
-| `eco/` | the RTL and test patch of release 1.1 and the ECO's scripts |
+| `eco/` | the ECO flow's scripts, and the patch of the next functional change |
 | `scripts/` | the project's checks, pictures and the sign-off driver |
-| `signoff/` | sign-off configurations of release 1.0 and release 1.1, and the locked limits |
+| `signoff/` | the sign-off configuration and the locked limits |
 | `runs/` | run table, records, pictures and `signoff.csv` |
