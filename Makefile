@@ -22,7 +22,8 @@ SENSOR_VIEWS := views/droop_sensor.lef views/droop_sensor_ss.lib views/droop_sen
 STAMP = $(PYTHON) flow/stamp.py
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 TECH_LEF = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef
-CELL_LEFS = $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_LEFS = $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 MACRO_LEFS = $(PLATFORM_LEF)/fakeregfile_32x46.lef views/droop_sensor.lef
 PYTHON_EXE ?= python3
 OPENROAD_STAGE = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log $(BUILD)/logs/$(1).log flow/$(1).tcl
@@ -112,7 +113,7 @@ $(BUILD)/9_place.odb: $(BUILD)/9_place.inputs
 	$(call OPENROAD_STAGE,9_place)
 
 $(BUILD)/10_cts.inputs: $(BUILD)/9_place.odb FORCE
-	@$(STAMP) $@ flow/10_cts.tcl flow/restitch.tcl $(LOAD_ROUTE) $(SDC) $(SENSOR_VIEWS) $<
+	@$(STAMP) $@ flow/10_cts.tcl flow/restitch.tcl flow/report_input_hold.tcl $(LOAD_ROUTE) $(SDC) $(SENSOR_VIEWS) $<
 
 $(BUILD)/10_cts.odb: $(BUILD)/10_cts.inputs
 	$(call OPENROAD_STAGE,10_cts)
@@ -162,7 +163,8 @@ $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 # layout, so their cells stay empty.
 KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 GDS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-CELL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+CELL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
+	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
 	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 
 $(BUILD)/klayout.lyt: $(KLAYOUT_TECH)
@@ -432,7 +434,7 @@ ci:
 # Layout pictures with the cells coloured by unit
 # The unit maps go to PICTURE_WORK, and the routed picture draws the signal
 # wires of the database's DEF faintly under the cells.
-PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef,$(abspath views/droop_sensor.lef)
+PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef,$(abspath views/droop_sensor.lef)
 PLACED_PICTURE_DB ?= $(BUILD)/9_place.odb
 ROUTED_PICTURE_DB ?= $(BUILD)/final.odb
 PICTURE_WORK ?= $(BUILD)/picture

@@ -251,7 +251,7 @@ The outline is a rectangle of 1.6:1 whose long edges face rename (north) and the
      - ``disp_*`` pins, dispatch buffer, fusion, steering, dispatch compare with the resident destination tag registers that it reads, flags table
    * - fill
      - 19.44 um below the dispatch band
-     - the fill bus from west to east on M4 and M6, with ``fill_stage`` planned at mid-width. Run 13 places it at both edges instead (see `Fill stage`_)
+     - the fill bus from west to east on M4 and M6, with ``fill_stage`` at the edges (see `Fill stage`_)
    * - banks
      - the rest
      - the six banks side by side with bank 0 in the west, each above its own macros, and the sensor with its halo and an M1 to M4 routing blockage
@@ -331,7 +331,25 @@ Both halves still meet their budgets. ``make check-fill`` times each half on the
 
 The worst setup endpoint of the control input half is the enable of the data clock gate at the west edge. Its clock arrives about 145 ps before the registers' mean arrival, from which the input budget counts. It therefore has less setup slack than the control flip-flops at the far end (247.5 ps at SS).
 
-Placing the stage at mid-width changes the placement of the fill band and of the bank cells around it, and cannot be applied to the released layout as a local change. It waits for a full re-implementation of the block and is open until then. ``make check-scripts-bad`` also runs the check with the fill budgets raised to 1,000 ps, where it must fail.
+Release 1.2's re-implementation placed the stage at mid-width to measure it (runs 17 and 18, ``runs/10_power_recovery.rst``). After timing-driven placement, each flip-flop was moved to the middle of the core at its pins' height, and detailed placement legalized it. Both halves met their budgets at the clock tree stage, but the stage brings 280 flip-flops, their port buffers and their hold cells into the middle of the fill band, where the W stage's wires cross it. A global route of three congestion iterations on the clock tree database gave these overflows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement of the stage
+     - Overflows, three iterations
+     - Hold at the fill inputs before repair, worst and median (ps)
+   * - west and east edges (release 1.1, run 16)
+     - 52
+     - not recorded
+   * - mid-width, four flip-flops side by side in a row (run 17)
+     - 571, most of them at x = 40 to 100 um in the fill and bank bands
+     - 4.9 and 6.7
+   * - mid-width, columns 8 um apart (run 18)
+     - 318
+     - -4.9 and 2.7
+
+Run 17's full global route had not converged after 50 iterations when it was stopped. The stage needs hold cells at its inputs at mid-width as well (256 in both runs), and its wire length is the same anywhere between its pins, so mid-width gains neither hold cells nor power. The power of the mid-width placement was not measured, because neither run was routed. The stage therefore stays where placement puts it, at the edges, and both halves keep their budgets as the table above shows. ``make check-scripts-bad`` also runs the check with the fill budgets raised to 1,000 ps, where it must fail.
 
 Power grid
 ----------
@@ -516,7 +534,7 @@ The macros fit the south edge. A macro and its 3 um pin channel take 9.126 um, r
 Timing
 ~~~~~~
 
-The period of 1,111 ps loses 33 ps to setup uncertainty, about 50 ps to the 5% OCV derate on a path of about 1,000 ps, and about 25 ps that is allowed for clock skew. This leaves about 1,000 ps for logic and wire on a path between two registers. Hold is checked at SS and at FF (0.77 V, 0 C) with 8 ps of uncertainty. The flow repairs hold to 7 ps above this (``hold_margin``), because hold slack fell by up to 6.9 ps from the global route's estimate to the extracted wires of run 6, on the endpoints that were within 20 ps of failing.
+The period of 1,111 ps loses 33 ps to setup uncertainty, about 50 ps to the 5% OCV derate on a path of about 1,000 ps, and about 25 ps that is allowed for clock skew. This leaves about 1,000 ps for logic and wire on a path between two registers. Hold is checked at SS and at FF (0.77 V, 0 C) with 8 ps of uncertainty. The flow repairs hold to 10 ps above this (``hold_margin``), because hold slack fell by up to 6.9 ps from the global route's estimate to the extracted wires of run 6, on the endpoints that were within 20 ps of failing, and by 8.0 ps at two payload macro read address pins in run 9. Hold is padded with the kit's RVT delay cell ``HB4xp67``, which delays about 41 ps at FF, where the LVT ``BUFx2`` of earlier releases gave about 12 ps.
 
 The path estimates were made for the plan at 8 entries and have not been redone by hand for 6. The placed runs in ``runs/`` replace them.
 
@@ -656,9 +674,136 @@ The sensor draws 0.4 mW, about 0.57 mA. A stack of single cuts from M8 down to M
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
-LVT is the main flavour and is not restricted. SLVT is used only where timing needs it, on at most 28% of the cells (about 13,000 of the 46,443 of the first synthesis), because its leakage is paid in all 96 cores.
+Synthesis, placement, the clock tree and routing use LVT cells, with SLVT where repair needs the speed, on at most 28% of the cells (about 13,000 of the 46,443 of the first synthesis), because its leakage is paid in all 96 cores. The hold delay cells are RVT. At the typical corner an RVT cell leaks about a tenth of its LVT twin and an SLVT cell about ten times, and at SS an RVT cell is about a third slower than LVT (a chain of NAND2 and INV cells: 381 ps RVT, 284 ps LVT, 232 ps SLVT).
 
-After detailed routing, the last setup and slew misses are repaired by swapping LVT cells for their SLVT twins. The two flavours share the same abstract and differ only in the implant layers, so the routed wires and their parasitics stay valid and nothing is routed again. Hold is timed after each swap.
+After detailed routing, the last setup and slew misses are repaired by swapping LVT cells for their SLVT twins, against the slew limit less 7 ps. Then every LVT cell outside the clock trees whose slack allows it is swapped for its RVT twin, in rounds from the most setup slack down. A swap is taken back when it brings an endpoint under 15 ps of setup or 10 ps of hold (or under its slack before the swaps, where that was lower), or a pin over the slew limit less 7 ps. Setup is timed in ``func`` and hold with ``scan_en`` released, so that the scan hops are judged too. A swap changes a cell's input capacitance as well as its delay, so the swaps taken back are those of every cell on the nets of the failing paths. Flip-flops stay LVT, because their clock pins load the clock tree. The flavours share the same abstract and differ only in the implant layers, so the routed wires and their parasitics stay valid and nothing is routed again. The kit's RVT Liberty at FF is a later release than at SS and TT, and its XOR2, XNOR2 and HAxp5 arcs do not match the SS view's, so those cells stay LVT.
+
+Power and area recovery
+-----------------------
+
+Release 1.2 implements release 1.1's RTL again from synthesis, with the aim of lower power and area at every target of the specification and no margin given away. Each issue scheduler is paid 96 times on the processor, so a milliwatt here is about 0.1 W on the chip.
+
+Breakdown of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table is release 1.1's routed block rebuilt from its commit (run 16, identical in figures to run 15), with sign-off's power of each instance at TT on the workload's activity (``scripts/power_breakdown.py``). Cells are grouped by what placed them. Repair buffers are the buffers that placement and repair inserted for timing, slew, load and wire length, and port buffers those on every port but the clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Area (um2)
+     - Leakage (mW)
+     - Internal (mW)
+     - Switching (mW)
+     - Total (mW)
+   * - clock tree and clock gates
+     - 799
+     - 154.5
+     - 0.004
+     - 2.163
+     - 2.532
+     - 4.699
+   * - registers
+     - 6,514
+     - 2,374.5
+     - 0.017
+     - 6.525
+     - 0.286
+     - 6.829
+   * - combinational logic
+     - 38,446
+     - 3,845.1
+     - 0.043
+     - 1.921
+     - 1.934
+     - 3.898
+   * - hold buffers
+     - 4,151
+     - 302.7
+     - 0.004
+     - 0.695
+     - 0.568
+     - 1.266
+   * - repair buffers
+     - 7,487
+     - 936.5
+     - 0.029
+     - 1.512
+     - 4.647
+     - 6.189
+   * - port buffers
+     - 2,176
+     - 222.2
+     - 0.003
+     - 0.505
+     - 0.703
+     - 1.211
+   * - standard cells
+     - 59,573
+     - 7,835.5
+     - 0.100
+     - 13.321
+     - 10.671
+     - 24.092
+   * - payload macros (kit view)
+     - 18
+     - 1,838.6
+     - 2.320
+     - 51.457
+     - 0.099
+     - 53.876
+   * - sensor
+     - 1
+     - 81.4
+     - 0.400
+     -
+     -
+     - 0.400
+   * - block
+     -
+     -
+     - 2.820
+     -
+     -
+     - 78.368
+
+Leakage is almost all in the macros. The standard cells leak 0.100 mW, 0.079 mW in 58,280 LVT cells and 0.021 mW in 1,293 SLVT cells, so the flavour is the only lever on it and a small one on the total. The large groups are the registers, the repair buffers and the clock tree. Of the registers, 4,131 take the clock without a gate and draw 4.86 mW, most of it clock pin power. The dependency matrices alone (``vec_a_q``, ``vec_b_q``, 2,592 flip-flops) draw 2.93 mW. 6,658 of the repair buffers were inserted at placement, and they draw 5.35 mW, mostly the switching of the long nets that they drive.
+
+Of the 4,151 hold buffers, 3,957 pad the paths from the input ports. The budgets count from the mean clock arrival at the registers, with a 0 ps hold budget. At FF the dispatch registers' clocks arrive 3.5 ps before the mean and the fill and flags registers' 10 to 13 ps before it, which makes their hold easier, not harder, so a late clock is not the cause. The path from a port is one port buffer long, and the hold check adds the 8 ps uncertainty, the 5% OCV on the capture clock against the reference register's (about 18 ps of the 183 ps mean insertion delay at FF) and the flow's 10 ps repair margin. The paths therefore need 20 to 30 ps each, and the repair padded them with LVT ``BUFx2`` cells of about 12 ps, two to four a path, at the clock tree stage and again in every repair round on the global route.
+
+Changes
+~~~~~~~
+
+Each change names the group that it works on. All of them go into one run, judged at the clock tree stage and on the global route before detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Change
+     - Expected effect
+   * - hold buffers
+     - Hold is padded with the kit's RVT delay cell ``HB4xp67`` (41 ps at FF, 0.102 um2) instead of LVT ``BUFx2`` (12 ps, 0.073 um2). The repair takes the least leaky flavour and the best delay per area among the cells that it may use. A second pass pads what is left with ``HB1xp67`` (17 ps at FF), for endpoints whose setup slack has no room for the long cell, such as the payload macros' read address pins.
+     - about a third as many hold cells, with about a third of their power; the input paths keep their 10 ps repair margin
+   * - standard-cell leakage
+     - After the SLVT swap on the routed database, LVT cells with slack are swapped for their RVT twins (see `Threshold voltage`_), with floors of 15 ps setup and 10 ps hold and the slew limit less 7 ps.
+     - standard-cell leakage at least 40% lower; dynamic power about 2% lower on the swapped cells
+   * - slew margin
+     - Slew repair on the global route aims 15% inside the limit, and the swap stage counts a pin over 313 ps as over the limit.
+     - at least 5 ps of slew margin at SS, against 0.3 ps in release 1.1
+   * - fill stage
+     - Placed at mid-width in runs 17 and 18, the stage raised the global route's overflows from 52 to 318 or more (`Fill stage`_), so it stays at the edges.
+     - none
+   * - repair buffers
+     - The placement estimate's wire values were compared with the routed block. Weighted by the routed length on each layer, the fitted layer values give 0.0266 kohm/um and 0.186 fF/um, against the 0.0323 kohm/um and 0.173 fF/um that placement uses. The estimate is 7% low on capacitance and 21% high on resistance, which does not explain the 200 ps between the clock tree stage and the global route, so the values are not changed. The gap was on nets whose routing detours and on hold buffers that drove large loads (`Timing`_).
+     - none in this release; the recovery of repair buffers is open
+   * - registers and clock tree
+     - No change in this release. Clock gates on registers that are written only at dispatch, such as ``dst_q``, ``tag_q`` and ``cond_q`` (612 flip-flops, 0.71 mW), would take their enables from the steering result late in the W stage, which has the least slack in the block, and need a change of the RTL and its review.
+     - none in this release
+
+The release targets, against release 1.1, are ``power_mw`` at most 76.0 mW (a goal of the sign-off configuration), standard-cell leakage at least 40% lower, the input ports' hold padding cut by at least two thirds, standard-cell area and routed cell count (59,573) at most release 1.1's, setup at least +8.2 ps and hold at least +8.4 ps, slew at least 5 ps inside its limit at SS, SLVT at most 28% of cells, and every other target of the specification. The power target needs 2.4 mW from the standard cells. The hold cells are worth about 0.8 mW of it and the flavour change much less, so the run is expected to fall short of it, and the registers and repair buffers are the next causes to take on.
 
 Sign-off and the project's checks
 ---------------------------------

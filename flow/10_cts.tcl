@@ -75,12 +75,13 @@ close $latency
 repair_timing -setup -repair_tns $repair_tns_percent
 detailed_placement
 
-# Repair hold at the fast corner, scan paths included
-# The functional constraints hold scan_en at 0, which hides the chains' short
-# paths, so it is released for the hold repair and held again after.
-unset_case_analysis [get_ports $scan_enable_port]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports $scan_enable_port]
+# Repair hold at the fast corner
+# The input registers' hold is reported before and after, with their clock
+# arrival against the registers' mean.
+source flow/report_input_hold.tcl
+report_input_hold $build/reports/10_cts_input_hold_before.rpt
+repair_hold
+report_input_hold $build/reports/10_cts_input_hold.rpt
 detailed_placement
 check_placement -verbose
 

@@ -59,9 +59,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   report_repair "round $round slew repair"
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns $route_repair_tns_percent
   report_repair "round $round setup repair"
-  unset_case_analysis [get_ports $scan_enable_port]
-  repair_timing -hold -hold_margin $hold_margin
-  set_case_analysis 0 [get_ports $scan_enable_port]
+  repair_hold
   report_repair "round $round hold repair"
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   report_repair "round $round second slew repair"

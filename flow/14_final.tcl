@@ -14,8 +14,8 @@ set reports $build/reports
 
 # Fill every empty site
 # Fill goes in after routing because the kit's fill cells have no pins.
-# Rows that hold SLVT cells take fill of that implant as well.
-lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+# Rows that hold RVT or SLVT cells take fill of those implants as well.
+lappend fill_cells FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

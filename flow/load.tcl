@@ -47,9 +47,10 @@ proc report_stage {name} {
     -fields {slew cap fanout} -format full_clock_expanded > $reports/${name}_hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical.rpt
 
-  # Count cells and the SLVT share
+  # Count cells and the SLVT and RVT shares
   set cells 0
   set slvt 0
+  set rvt 0
   set area 0.0
   set macro_area 0.0
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -66,6 +67,9 @@ proc report_stage {name} {
     if {[string match *_SL [$master getName]]} {
       incr slvt
     }
+    if {[string match *_R [$master getName]]} {
+      incr rvt
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   set core [$block getCoreArea]
@@ -81,7 +85,8 @@ proc report_stage {name} {
     "cells" $cells \
     "cell area (um2)" [format %.1f $area] \
     "utilization with macros (%)" [format %.1f $utilization] \
-    "SLVT cells" [format "%d (%.1f%%)" $slvt [expr {100.0 * $slvt / $cells}]]] {
+    "SLVT cells" [format "%d (%.1f%%)" $slvt [expr {100.0 * $slvt / $cells}]] \
+    "RVT cells" [format "%d (%.1f%%)" $rvt [expr {100.0 * $rvt / $cells}]]] {
     puts "flow: $label: $value"
     puts $summary "$label: $value"
   }
@@ -176,4 +181,21 @@ proc check_supplies {} {
     error "flow: $open supply pins are not connected"
   }
   puts "flow: every supply pin is connected"
+}
+
+# Repair hold at the fast corner with the delay cells, scan paths included
+# The functional constraints hold scan_en at 0, which hides the chains' short
+# paths, so it is released for the repair and held again after. The repair
+# takes the longest delay cell first, and then the shortest for endpoints
+# whose setup slack had no room for the long one.
+proc repair_hold {} {
+  global hold_cells short_hold_cell hold_margin scan_enable_port
+  unset_case_analysis [get_ports $scan_enable_port]
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
+  unset_dont_use $short_hold_cell
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $short_hold_cell
+  set_case_analysis 0 [get_ports $scan_enable_port]
 }

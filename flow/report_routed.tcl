@@ -19,9 +19,10 @@ proc report_routed_stage {name} {
     -fields {slew cap fanout} -format full_clock_expanded > $reports/${name}_hold.rpt
   report_check_types -max_slew -max_capacitance -violators > $reports/${name}_electrical.rpt
 
-  # Count cells and the SLVT share
+  # Count cells and the SLVT and RVT shares
   set cells 0
   set slvt 0
+  set rvt 0
   set area 0.0
   set macro_area 0.0
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -38,6 +39,9 @@ proc report_routed_stage {name} {
     if {[string match *_SL [$master getName]]} {
       incr slvt
     }
+    if {[string match *_R [$master getName]]} {
+      incr rvt
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   set core [$block getCoreArea]
@@ -53,7 +57,8 @@ proc report_routed_stage {name} {
     "cells" $cells \
     "cell area (um2)" [format %.1f $area] \
     "utilization with macros (%)" [format %.1f $utilization] \
-    "SLVT cells" [format "%d (%.1f%%)" $slvt [expr {100.0 * $slvt / $cells}]]] {
+    "SLVT cells" [format "%d (%.1f%%)" $slvt [expr {100.0 * $slvt / $cells}]] \
+    "RVT cells" [format "%d (%.1f%%)" $rvt [expr {100.0 * $rvt / $cells}]]] {
     puts "flow: $label: $value"
     puts $summary "$label: $value"
   }

@@ -8,6 +8,7 @@ set thread_count 6
 # Technology and cells
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs [list \
@@ -27,17 +28,30 @@ proc cell_libs {vt corner} {
     $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
 }
+
+# Every flavour that the netlist may use, at one corner
+# RVT leaks about a tenth of LVT and is about a third slower at SS. SLVT
+# leaks about ten times LVT.
+set flavours {RVT LVT SLVT}
+proc corner_libs {corner} {
+  global flavours
+  set libs {}
+  foreach vt $flavours {
+    set libs [concat $libs [cell_libs $vt $corner]]
+  }
+  return $libs
+}
 set macro_lib $lib_dir/fakeregfile_32x46.lib
-set slow_libs [concat [cell_libs LVT SS] [cell_libs SLVT SS] \
-  [list $macro_lib views/droop_sensor_ss.lib]]
-set fast_libs [concat [cell_libs LVT FF] [cell_libs SLVT FF] \
-  [list $macro_lib views/droop_sensor_ff.lib]]
+set slow_libs [concat [corner_libs SS] [list $macro_lib views/droop_sensor_ss.lib]]
+set fast_libs [concat [corner_libs FF] [list $macro_lib views/droop_sensor_ff.lib]]
 set flow_sdc constraints/func.sdc
 set asynchronous_inputs {core_rst_n ring_rst_n}
 
 # Cells kept out of mapping and repair
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFL* DHL* DLL* DFFASRHQN*}
+# RVT cells come in only as hold buffers and through the swap on the routed
+# database.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFL* DHL* DLL* DFFASRHQN* *_ASAP7_75t_R}
 
 # Synthesis
 set synth_libs [cell_libs LVT SS]

@@ -26,6 +26,11 @@ set read_clock_delay_stages 3
 # from the global route's estimate to the extracted wires of the routed block,
 # so repair aims 10 ps above the constraints.
 set hold_margin 10
+# Hold buffers are the kit's RVT delay cells. Repair takes the least leaky
+# flavour and the best delay per area, HB4xp67 at about 41 ps at FF, where
+# an LVT BUFx2 gives 12 ps, so a path needs about a third as many cells.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set short_hold_cell HB1xp67_ASAP7_75t_R
 
 # Global routing
 # M2 is derated most, because its tracks also serve the cells' pin access.
@@ -52,8 +57,11 @@ set macro_hold_margin 8
 
 # Slew and capacitance repair on the global route
 # The fitted layer capacitance matches extraction on average, and single
-# nets spread around it, so repair aims 10% inside the limits.
-set route_slew_margin 10
+# nets spread around it, so repair aims inside the limits. Release 1.1
+# reached 319.7 ps of slew at SS after extraction on nets that repair had
+# left under 288 ps (10% inside), so slew repair aims 15% inside, for at
+# least 5 ps of margin on the routed block.
+set route_slew_margin 15
 set route_cap_margin 10
 
 # Fill and netlist

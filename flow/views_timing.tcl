@@ -9,11 +9,11 @@ set_thread_count [expr {min($thread_count, $::env(THREADS))}]
 # Read one corner alone
 # With several corners in one session every view takes the slow corner's
 # clock-to-output times, which would hide hold misses at the core's level.
-set corner_libs [dict create \
-  ss [concat [cell_libs LVT SS] [cell_libs SLVT SS] [list $macro_lib views/droop_sensor_ss.lib]] \
-  tt [concat [cell_libs LVT TT] [cell_libs SLVT TT] [list $macro_lib views/droop_sensor_tt.lib]] \
-  ff [concat [cell_libs LVT FF] [cell_libs SLVT FF] [list $macro_lib views/droop_sensor_ff.lib]]]
-foreach lib [dict get $corner_libs $corner] {
+set view_libs [dict create \
+  ss [concat [corner_libs SS] [list $macro_lib views/droop_sensor_ss.lib]] \
+  tt [concat [corner_libs TT] [list $macro_lib views/droop_sensor_tt.lib]] \
+  ff [concat [corner_libs FF] [list $macro_lib views/droop_sensor_ff.lib]]]
+foreach lib [dict get $view_libs $corner] {
   read_liberty $lib
 }
 read_db $build/final.odb

@@ -10,7 +10,7 @@ set ports $::env(SAMPLE_PORTS)
 
 # Read the corner's cells, the payload macro and the sensor
 set upper [string toupper $corner]
-foreach lib [concat [cell_libs LVT $upper] [cell_libs SLVT $upper] \
+foreach lib [concat [corner_libs $upper] \
     [list $macro_lib views/droop_sensor_$corner.lib]] {
   read_liberty $lib
 }

@@ -5,7 +5,7 @@ set views $::env(VIEWS)
 set sdc $::env(VIEW_SDC)
 
 # Read the block at SS without parasitics
-foreach lib [concat [cell_libs LVT SS] [cell_libs SLVT SS] [list $macro_lib views/droop_sensor_ss.lib]] {
+foreach lib [concat [corner_libs SS] [list $macro_lib views/droop_sensor_ss.lib]] {
   read_liberty $lib
 }
 read_verilog $views/issue_scheduler.v
