@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan in `Plan of the issue scheduler <plan.rst>`_ was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding is a concrete case, worked through the plan, that fails. The plan was then fixed as the table states. Findings R1 to R14 come from the first reading, which covered ordinary operation, limits and resets, and the budgets. Findings S1 to S5 come from a second reading of the fixed plan. A later change to the architecture gets the same review, and its findings are added here. Findings T1 to T7 come from the review of release 1.1's change, which makes the register ring work at any ratio of ``core_clk`` and ``ring_clk``. That reviewer had only the requirements, the interface and the changed section of the plan, and worked each case on paper and in a small two-clock event model of the reviewer's own, with crossing delays of 0.05 to 1 ns.
+The plan in `Plan of the issue scheduler <plan.rst>`_ was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding is a concrete case, worked through the plan, that fails. The plan was then fixed as the table states. Findings R1 to R14 come from the first reading, which covered ordinary operation, limits and resets, and the budgets. Findings S1 to S5 come from a second reading of the fixed plan. A later change to the architecture gets the same review, and its findings are added here. Findings T1 to T7 come from the review of release 1.1's change, which makes the register ring work at any ratio of ``core_clk`` and ``ring_clk``. That reviewer had only the requirements, the interface and the changed section of the plan, and worked each case on paper and in a small two-clock event model of the reviewer's own, with crossing delays of 0.05 to 1 ns. Findings P1 to P6 come from the review of release 1.2's power and area recovery by one reviewer who had only the requirements and the plan with release 1.1's power breakdown, and worked each case with the plan's figures.
 
 Bench runs are named by their ``+test=`` argument, and runs of the ring unit bench (``tests/unit/tb_ring.sv``) by their ``core_clk`` period. Placed timing, the IR figures and the drop map are recorded in ``runs/``.
 
@@ -145,5 +145,35 @@ Bench runs are named by their ``+test=`` argument, and runs of the ring unit ben
      - low
      - The table names ``access`` as the enable.
      - the sign-off crossing check on release 1.1's netlist
+   * - P1
+     - Hold repair that uses only ``HB4xp67`` (41 ps at FF, 80 to 105 ps at SS) skips an endpoint whose setup slack has no room for it, such as a payload macro's read address pin with 6 ps of hold and 60 ps of setup. The pin is left short of hold, and it lost 8.0 ps more at extraction in run 9.
+     - high
+     - Hold repair runs a second pass with ``HB1xp67`` (17 ps at FF) for what the long cell left.
+     - sign-off hold at FF on run 20: +5.6 ps, the worst at the sensor's trim pins, not at a payload macro pin; under release 1.1's +8.4 ps and open
+   * - P2
+     - The best case of the plan's changes (every hold cell, all standard-cell leakage and 2% of the dynamic power) saves 1.75 mW of the 2.4 mW that the 76.0 mW target needs, so the target cannot be met by these changes.
+     - medium
+     - None to the target, which is not relaxed. The goal stays at 76.0 mW, a miss is listed with its figure, and the registers and repair buffers are the next causes to take on.
+     - sign-off goals on run 20: 76.87 mW, missed and listed
+   * - P3
+     - The plan named no mode for the swap. A scan hop at 3 ps of hold whose capture flip-flop is swapped to RVT can fail hold in ``shift`` if the swap stage times only ``func``.
+     - medium
+     - The swap stage judges setup in ``func`` and hold with ``scan_en`` released, so scan hops are judged, and flip-flops are not swapped. ``test_mode`` stays at 0 in the stage.
+     - sign-off hold in ``shift`` at FF on run 20: +5.6 ps, its worst path at the sensor's trim pins, not on a scan hop
+   * - P4
+     - The 5 ps slew margin was enforced only on swapped cells. A routed pin between 313 and 320 ps would be left as it is.
+     - low
+     - The SLVT pass of the swap stage treats a pin over 313 ps as over the limit, and slew repair on the global route aims 15% inside the limit. Run 19 showed that a flavour swap cannot fix a pin whose slew comes from its wire, so the global route's margin is the main fix.
+     - sign-off slew at SS on run 20: 22 SE pins at 601 ps behind a hold cell on ``scan_en``, which run 22 removed at the clock tree stage; open until routed
+   * - P5
+     - Nothing in the flow holds the fill stage at mid-width once it is moved there.
+     - low
+     - Runs 17 and 18 measured the stage at mid-width, where it raised the global route's overflows from 52 to 318 or more. The stage stays at the edges, and the plan says so.
+     - runs 17 and 18
+   * - P6
+     - The changes are judged at the clock tree stage and on the global route, which cannot see the swap, the slew margin or ``power_mw``.
+     - low
+     - The swap stage was tried on run 16's routed database (run 19), and the release is judged by ``make signoff`` on the routed block.
+     - runs 19 and 20
 
 The review also corrected two figures of the plan. The macro has 152 signal pins (154 with its supplies), and its derated read time is 240 ps, not the 218 ps of its typical view.

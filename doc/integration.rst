@@ -550,7 +550,7 @@ The droop and thermal sensor ``u_sensor`` sits in the bank band within 20 um of 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout with the installed tools. ``make eco-handoff`` writes release 1.1's views into ``build/eco/views/``, and ``make views`` writes release 1.0's into ``build/flow/views/``. The views of run 14 (release 1.1) come from a database on which ``signoff run`` ends on SIGNOFF PASS.
+The Makefile builds every view from a clean checkout with the installed tools, and ``make views`` writes them into ``build/flow/views/``. The tables in these notes are release 1.1's, from the views of run 14, whose database ends on SIGNOFF PASS. At commit 710c68a, ``make eco-handoff`` writes release 1.1's views into ``build/eco/views/``. Release 1.2 is not signed off yet, and its views replace these tables when it is.
 
 .. list-table::
    :header-rows: 1

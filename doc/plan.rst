@@ -676,7 +676,7 @@ Threshold voltage
 
 Synthesis, placement, the clock tree and routing use LVT cells, with SLVT where repair needs the speed, on at most 28% of the cells (about 13,000 of the 46,443 of the first synthesis), because its leakage is paid in all 96 cores. The hold delay cells are RVT. At the typical corner an RVT cell leaks about a tenth of its LVT twin and an SLVT cell about ten times, and at SS an RVT cell is about a third slower than LVT (a chain of NAND2 and INV cells: 381 ps RVT, 284 ps LVT, 232 ps SLVT).
 
-After detailed routing, the last setup and slew misses are repaired by swapping LVT cells for their SLVT twins, against the slew limit less 7 ps. Then every LVT cell outside the clock trees whose slack allows it is swapped for its RVT twin, in rounds from the most setup slack down. A swap is taken back when it brings an endpoint under 15 ps of setup or 10 ps of hold (or under its slack before the swaps, where that was lower), or a pin over the slew limit less 7 ps. Setup is timed in ``func`` and hold with ``scan_en`` released, so that the scan hops are judged too. A swap changes a cell's input capacitance as well as its delay, so the swaps taken back are those of every cell on the nets of the failing paths. Flip-flops stay LVT, because their clock pins load the clock tree. The flavours share the same abstract and differ only in the implant layers, so the routed wires and their parasitics stay valid and nothing is routed again. The kit's RVT Liberty at FF is a later release than at SS and TT, and its XOR2, XNOR2 and HAxp5 arcs do not match the SS view's, so those cells stay LVT.
+After detailed routing, the last setup and slew misses are repaired by swapping LVT cells for their SLVT twins, against the slew limit less 7 ps. Then every SLVT and LVT cell outside the clock trees whose slack allows it is swapped for its next slower twin (SLVT to LVT, LVT to RVT), in rounds from the most setup slack down. A swap is taken back when it brings an endpoint under 15 ps of setup or 10 ps of hold (or under its slack before the swaps, where that was lower), or a pin over the slew limit less 7 ps. Setup is timed in ``func`` and hold with ``scan_en`` released, so that the scan hops are judged too. A swap changes a cell's input capacitance as well as its delay, so the swaps taken back are those of every cell on the nets of the failing paths, and a round that still leaves an endpoint under its floor is taken back half by half from its swaps of least slack. Flip-flops stay LVT. With them in the recovery, most of the first rounds were taken back for scan hops whose hold fell just under the floor. The flavours share the same abstract and differ only in the implant layers, so the routed wires and their parasitics stay valid and nothing is routed again. The kit's RVT Liberty at FF is a later release than at SS and TT, and its XOR2, XNOR2 and HAxp5 arcs do not match the SS view's, so those cells stay LVT.
 
 Power and area recovery
 -----------------------
@@ -788,8 +788,8 @@ Each change names the group that it works on. All of them go into one run, judge
      - Hold is padded with the kit's RVT delay cell ``HB4xp67`` (41 ps at FF, 0.102 um2) instead of LVT ``BUFx2`` (12 ps, 0.073 um2). The repair takes the least leaky flavour and the best delay per area among the cells that it may use. A second pass pads what is left with ``HB1xp67`` (17 ps at FF), for endpoints whose setup slack has no room for the long cell, such as the payload macros' read address pins.
      - about a third as many hold cells, with about a third of their power; the input paths keep their 10 ps repair margin
    * - standard-cell leakage
-     - After the SLVT swap on the routed database, LVT cells with slack are swapped for their RVT twins (see `Threshold voltage`_), with floors of 15 ps setup and 10 ps hold and the slew limit less 7 ps.
-     - standard-cell leakage at least 40% lower; dynamic power about 2% lower on the swapped cells
+     - After the SLVT swap on the routed database, SLVT and LVT cells with slack are swapped for their slower twins (see `Threshold voltage`_), with floors of 15 ps setup and 10 ps hold and the slew limit less 7 ps.
+     - standard-cell leakage 37% lower on run 19's block (89 to 56 uW at TT), short of the 40% target, because the flip-flops (17 uW) stay LVT; combinational internal power about 5% lower
    * - slew margin
      - Slew repair on the global route aims 15% inside the limit, and the swap stage counts a pin over 313 ps as over the limit.
      - at least 5 ps of slew margin at SS, against 0.3 ps in release 1.1

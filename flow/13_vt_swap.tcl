@@ -165,10 +165,10 @@ for {set pass 1} {$pass <= $swap_passes} {incr pass} {
 puts "vt_swap: [dict size $swapped] cells swapped to SLVT, [dict size $kept_lvt] kept LVT for hold"
 report_routed_stage 13_vt_swap_slvt
 
-# Recover leakage on LVT cells with slack
+# Recover leakage on SLVT and LVT cells with slack
 # An RVT cell leaks about a tenth of its LVT twin and is about a third
-# slower at SS, and both have the same pins and outline, so a swap keeps
-# every wire. Cells are swapped in rounds from the most setup slack down,
+# slower at SS, and an LVT cell about a tenth of its SLVT twin. Twins have
+# the same pins and outline, so a swap keeps every wire. Cells are swapped in rounds from the most setup slack down,
 # clock tree cells excepted. After a round, every endpoint that fell under
 # its floor, or under its slack before the recovery where that was lower,
 # has the round's swaps on the nets of its paths taken back, and those
@@ -183,10 +183,26 @@ set recover_checks 6
 set recover_paths 20
 # The kit's RVT Liberty at FF is a later release than those at SS and TT,
 # and its XOR2, XNOR2 and HAxp5 arcs do not match the SS view's, so OpenSTA
-# drops those arcs at FF. These cells stay LVT. So do the flip-flops,
-# because an RVT flip-flop has 3% less clock pin capacitance, which can move
-# the clock arrival of every register on its leaf net.
+# drops those arcs at FF. These cells stay LVT. So do the flip-flops. With
+# them in the recovery, run 19 took back most of its first rounds half by
+# half for scan hops whose hold fell just under the floor.
 set recover_kept {HAxp5_* XOR2* XNOR2* SDF* DFF*}
+
+# Return the cells on a net
+proc net_cells {net} {
+  set cells {}
+  foreach other [get_pins -quiet -of_objects $net] {
+    set inst [$other instance]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $inst]
+    if {$inst ne "NULL"} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
 
 # Return the cells on a path's nets, its own and the other loads
 # A load's input capacitance changes with its flavour and so moves the
@@ -195,23 +211,10 @@ set recover_kept {HAxp5_* XOR2* XNOR2* SDF* DFF*}
 proc path_net_cells {path} {
   set cells {}
   foreach pin [$path pins] {
-    if {[sta::is_clock $pin] || ![$pin is_driver]} {
+    if {[sta::is_clock $pin] || ![$pin is_driver] || [$pin net] eq "NULL"} {
       continue
     }
-    set net [$pin net]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach other [get_pins -quiet -of_objects $net] {
-      set inst [$other instance]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst $inst]
-      if {$inst ne "NULL"} {
-        lappend cells $inst
-      }
-    }
+    lappend cells {*}[net_cells [$pin net]]
   }
   return $cells
 }
@@ -248,20 +251,28 @@ proc output_slack {pins} {
   return $worst
 }
 
-# Find the LVT cells that are not in a clock tree, with their outputs
-set lvt_cells [dict create]
-foreach cell [get_cells *] {
-  set master [get_property $cell ref_name]
-  if {![string match *_ASAP7_75t_L $master]} {
-    continue
+# Return the next slower and less leaky twin of a cell, or nothing
+# SLVT goes to LVT, and LVT to RVT where the cell may be RVT.
+proc slower_twin {inst} {
+  global db recover_kept
+  set name [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_SL $name]} {
+    set twin [$db findMaster [regsub {_SL$} $name _L]]
+    return [expr {$twin eq "NULL" ? "" : $twin}]
   }
-  set kept 0
   foreach pattern $recover_kept {
-    if {[string match $pattern $master]} {
-      set kept 1
+    if {[string match $pattern $name]} {
+      return ""
     }
   }
-  if {$kept} {
+  return [lvt_twin $inst _R]
+}
+
+# Find the SLVT and LVT cells that are not in a clock tree, with their outputs
+set recover_cells [dict create]
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {![string match *_ASAP7_75t_L $master] && ![string match *_ASAP7_75t_SL $master]} {
     continue
   }
   set outputs [get_pins -of_objects $cell -filter "direction == output"]
@@ -273,10 +284,10 @@ foreach cell [get_cells *] {
   }
   if {!$clock} {
     set inst [sta::sta_to_db_inst $cell]
-    dict set lvt_cells [$inst getName] [list $inst $outputs]
+    dict set recover_cells [$inst getName] [list $inst $outputs]
   }
 }
-puts "vt_swap: [dict size $lvt_cells] LVT cells outside the clock trees"
+puts "vt_swap: [dict size $recover_cells] SLVT and LVT cells outside the clock trees"
 
 # Return the endpoints under a floor in the mode that judges them
 # Setup is judged with scan_en at 0, as the functional constraints hold it.
@@ -352,20 +363,20 @@ proc settle_round {} {
 foreach threshold $recover_thresholds {
   # Swap every LVT cell with this much slack
   set round [dict create]
-  dict for {name entry} $lvt_cells {
+  dict for {name entry} $recover_cells {
     lassign $entry inst outputs
     if {[dict exists $kept_for_slack $name] || [dict exists $recovered $name]} {
       continue
     }
     set slack [output_slack $outputs]
-    if {[lvt_twin $inst _R] eq "" || $slack < $threshold} {
+    if {[slower_twin $inst] eq "" || $slack < $threshold} {
       continue
     }
     dict set round $name [list $inst [[$inst getMaster] getName] $slack]
   }
   dict for {name entry} $round {
     set inst [lindex $entry 0]
-    $inst swapMaster [lvt_twin $inst _R]
+    $inst swapMaster [slower_twin $inst]
   }
 
   # Settle the round, halving it from its least slack while it does not

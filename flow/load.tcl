@@ -185,17 +185,22 @@ proc check_supplies {} {
 
 # Repair hold at the fast corner with the delay cells, scan paths included
 # The functional constraints hold scan_en at 0, which hides the chains' short
-# paths, so it is released for the repair and held again after. The repair
-# takes the longest delay cell first, and then the shortest for endpoints
-# whose setup slack had no room for the long one.
+# paths, so the repair runs again with scan_en at 1, as in shift. Released
+# instead, scan_en also exposed its own paths to the flip-flops' SE pins,
+# which neither mode times, and in run 20 a weak delay cell on that net left
+# 22 pins at 600 ps of slew. Each repair takes the longest delay cell first,
+# and then the shortest for endpoints whose setup slack had no room for the
+# long one.
 proc repair_hold {} {
   global hold_cells short_hold_cell hold_margin scan_enable_port
-  unset_case_analysis [get_ports $scan_enable_port]
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use $hold_cells
-  unset_dont_use $short_hold_cell
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use $short_hold_cell
+  foreach scan_enable {0 1} {
+    set_case_analysis $scan_enable [get_ports $scan_enable_port]
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
+    unset_dont_use $short_hold_cell
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $short_hold_cell
+  }
   set_case_analysis 0 [get_ports $scan_enable_port]
 }

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made with the project's flow on this machine, at SS with 5% OCV and 33 ps setup uncertainty, and hold at FF with 8 ps. Runs 1 to 5 stop at detailed placement with ideal clocks and placement parasitics. Run 6 is the first routed run, timed by ``signoff`` on extracted parasitics, and run 7 stops at global routing with its estimate. Run 8 is the frozen RTL routed and signed off with the closure fixes, and its rows give the placement, global route and routed figures. Runs 9 to 11 take the same RTL and placement through later versions of the routing stages. Run 12 takes run 11's routed database through the threshold voltage swap stage and is the first to end on SIGNOFF PASS. Run 13 builds release 1.0 from an empty build folder in one piece. Run 14 is release 1.1, a functional ECO on run 13's routed database. Run 15 builds release 1.1 from an empty build folder in one piece, release 1.0 and the ECO together. Cell counts are the flow's and include the tap cells. Records of the runs that decided something are linked in the last column.
+Every run below was made with the project's flow on this machine, at SS with 5% OCV and 33 ps setup uncertainty, and hold at FF with 8 ps. Runs 1 to 5 stop at detailed placement with ideal clocks and placement parasitics. Run 6 is the first routed run, timed by ``signoff`` on extracted parasitics, and run 7 stops at global routing with its estimate. Run 8 is the frozen RTL routed and signed off with the closure fixes, and its rows give the placement, global route and routed figures. Runs 9 to 11 take the same RTL and placement through later versions of the routing stages. Run 12 takes run 11's routed database through the threshold voltage swap stage and is the first to end on SIGNOFF PASS. Run 13 builds release 1.0 from an empty build folder in one piece. Run 14 is release 1.1, a functional ECO on run 13's routed database. Run 15 builds release 1.1 from an empty build folder in one piece, release 1.0 and the ECO together. Runs 16 to 22 measure release 1.1 and try release 1.2's power and area recovery. Cell counts are the flow's and include the tap cells. Records of the runs that decided something are linked in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +226,80 @@ Every run below was made with the project's flow on this machine, at SS with 5% 
      - 61,195
      - 7,883
      - `09 <09_eco_ring.rst>`_
+   * - 16
+     - release 1.1, worktree of 710c68a, rebuilt for its power breakdown
+     - routed, GDS, power and timing
+     - +8.2
+     - 0.0
+     - 8.4
+     - 0
+     - 
+     - 61,195
+     - 7,883
+     - `10 <10_power_recovery.rst>`_
+   * - 17
+     - release 1.2 flow (RVT hold cells), fill stage at mid-width
+     - clock tree; global route stopped
+     - +0.5 at the clock tree
+     - 
+     - 9.7
+     - 571 at 3 iterations
+     - 
+     - 59,319
+     - 
+     - `10 <10_power_recovery.rst>`_
+   * - 18
+     - as run 17, fill stage columns 8 um apart
+     - clock tree
+     - -55.8
+     - -55.8
+     - 10.4
+     - 318 at 3 iterations
+     - 
+     - 59,343
+     - 
+     - `10 <10_power_recovery.rst>`_
+   * - 19
+     - swap stage with leakage recovery on run 16's routed release 1.0
+     - swap stage
+     - +8.7
+     - 0.0
+     - 8.4
+     - 
+     - 
+     - 61,173
+     - 7,881
+     - `10 <10_power_recovery.rst>`_
+   * - 20
+     - release 1.2, commit 25b6032, from an empty build folder
+     - routed, GDS, complete sign-off (FAIL)
+     - +6.3
+     - 0.0
+     - 5.6
+     - 0
+     - 0
+     - 59,890
+     - 7,832
+     - `10 <10_power_recovery.rst>`_
+   * - 21
+     - as run 20 without repair kept from timing-driven placement
+     - placement; clock tree stopped
+     - -6.3
+     - -10.8
+     - 4.1
+     - 
+     - 
+     - 55,558
+     - 7,248
+     - `10 <10_power_recovery.rst>`_
+   * - 22
+     - run 20's placement, hold repair with scan_en at 0 and 1
+     - clock tree
+     - -0.1
+     - -0.1
+     - 9.7
+     - 
+     - 
+     - 59,349
+     - 
+     - `10 <10_power_recovery.rst>`_

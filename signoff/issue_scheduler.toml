@@ -78,6 +78,11 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds both 
 
 [[crossing]]
 scheme = "reset"
+from = ["u_ring_reset_sync.u_second"]
+reason = "the ring reset state holds off the core side of the handshake at once through u_sensor_control.u_ring_reset_capture, and is released into the core domain through its two stages"
+
+[[crossing]]
+scheme = "reset"
 from = ["u_core_reset_sync.u_second"]
 reason = "the core reset state sets the ring node's capture stage at once and is released into the ring domain through u_core_running_sync"
 

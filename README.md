@@ -1,6 +1,6 @@
 # issue_scheduler
 
-`issue_scheduler` is the integer issue scheduler of a wide out-of-order core. It takes up to four renamed micro-ops per cycle from rename, fuses an inserted select with its producer, holds the micro-ops in six issue banks of six entries (one bank per issue port) and grants the oldest ready entry of each bank every cycle, reading its 138-bit payload from the bank's three payload macros. The power team's droop and thermal sensor sits inside it, and the L2-to-fetch fill bus passes through it. It is one flat ASAP7 block with 18 `fakeregfile_32x46` macros, timed at 900 MHz at SS, 0.63 V, 100 C. Release 1.1 (`doc/release-1.1.rst`) is a functional ECO on release 1.0's routed database that makes the register ring work at any ratio of `core_clk` to `ring_clk`. The sources in this tree are release 1.1's, and release 1.2, a power and area recovery in a full re-implementation from them, is in progress (`doc/plan.rst`, section Power and area recovery). Until release 1.2 signs off, the figures below are release 1.1's.
+`issue_scheduler` is the integer issue scheduler of a wide out-of-order core. It takes up to four renamed micro-ops per cycle from rename, fuses an inserted select with its producer, holds the micro-ops in six issue banks of six entries (one bank per issue port) and grants the oldest ready entry of each bank every cycle, reading its 138-bit payload from the bank's three payload macros. The power team's droop and thermal sensor sits inside it, and the L2-to-fetch fill bus passes through it. It is one flat ASAP7 block with 18 `fakeregfile_32x46` macros, timed at 900 MHz at SS, 0.63 V, 100 C. Release 1.1 (`doc/release-1.1.rst`) is a functional ECO on release 1.0's routed database that makes the register ring work at any ratio of `core_clk` to `ring_clk`. The sources in this tree are release 1.1's, and release 1.2, a power and area recovery in a full re-implementation from them, is in progress (`doc/plan.rst`, section Power and area recovery; `runs/10_power_recovery.rst`). Its first routed run (run 20) ends on SIGNOFF FAIL, so release 1.2 is **not signed off**, and the table of targets below is release 1.1's.
 
 ![Routed block](runs/routed.png)
 
@@ -37,6 +37,38 @@ Release 1.1 is **signed off** on run 15 (`runs/09_eco_ring.rst`): a fresh clone 
 | ECO on release 1.0 | no start cell moved | cells_moved 0, cells_added 76, cells_removed 54, nets_rerouted 356 (target at most 613) | sign-off frozen and goals |
 | Hand-off views | read back at a test level | abstract placed and 16 of 16 sampled pins routed; Liberty and its early view within 1.51 ps of the netlist at three corners, hold at every port included; each of four bad views fails | `make views-test`, `make views-test-bad` |
 
+## Release 1.2 in progress
+
+Run 20 is `make signoff THREADS=10` of a fresh clone of commit 25b6032 with an empty build folder and home folder. It ends on SIGNOFF FAIL (electrical, crossings, goals, record), and every project check passes. Release 1.1's figures are run 16's, a rebuild of commit 710c68a that repeats runs 14 and 15.
+
+| Release target | Release 1.1 (run 16) | Run 20 | Status |
+| --- | --- | --- | --- |
+| `power_mw` at TT on the workload, at most 76.0 mW | 78.37 | 76.87 | missed, first attempt |
+| standard-cell leakage at least 40% below release 1.1 | 0.100 mW | 0.075 mW (-25%) | missed, first attempt |
+| hold padding on the input ports cut by two thirds | 3,957 cells | 1,007 cells (-75%) | met |
+| standard-cell area at most release 1.1's | 7,835.5 um2 | 7,784.7 um2 | met |
+| routed cells at most 59,573 | 59,573 | 58,263 | met |
+| setup at least +8.2 ps | +8.2 | +6.3 | missed |
+| hold at least +8.4 ps | +8.4 | +5.6 (sensor trim pins) | missed |
+| slew at least 5 ps inside 320 ps at SS | 319.7 ps | 22 SE pins at 601 ps | failed |
+| SLVT at most 28% of cells | 2.17% | 2.66% | met |
+| sign-off crossings | pass | 2 unlisted | fixed in the configuration, passes on run 20's database |
+
+Power breakdown at TT on the workload (`scripts/power_breakdown.py`, mW):
+
+| Group | Release 1.1 | Run 20 |
+| --- | --- | --- |
+| clock tree and clock gates | 4.70 | 4.74 |
+| registers | 6.83 | 6.80 |
+| combinational logic | 3.90 | 3.36 |
+| hold buffers | 1.27 (4,151 cells) | 0.21 (1,368 cells) |
+| repair buffers | 6.19 | 6.24 |
+| port buffers | 1.21 | 1.25 |
+| standard cells | 24.09 | 22.59 |
+| payload macros (kit view) and sensor | 54.28 | 54.28 |
+
+Every fixed miss and every open one is listed in `signoff/pending`. After run 20 the hold repair runs with `scan_en` at 0 and at 1, which removed the 22 slew failures at the clock tree stage (run 22), and the swap stage also moves SLVT cells to LVT (run 19). Neither was routed in a full run yet.
+
 ## Releases and the ECO flow
 
 The RTL was frozen at commit 0cf326f and released as 1.0 (commit 814c691). Release 1.1 (commit 710c68a) changed it by an ECO: the RTL and test change was a patch in `eco/`, which `make eco-tree` applied to a copy of the sources, and the ECO's scripts (`eco/eco_logic.py`, `eco/eco_route.tcl`) changed release 1.0's routed database, with a sign-off configuration of its own that held a `[frozen]` table. The change names its failing run (`tb_ring` at `core_clk` 23 ns) in its commit and run record.
@@ -55,13 +87,14 @@ At 710c68a, `make signoff` builds release 1.0's routed database, runs the ECO of
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model and its cases, the RTL and its self-checking bench (twelve runs; coverage and mutants in CI), the constraints for `func` and `shift`, and the flow from synthesis to a routed, filled database with DEF, netlist, SPEF, GDS and the hand-off views, which are read back into a test level of their own. Release 1.0 closed timing, slew, IR and DRC on the frozen RTL (`runs/05_closure.rst` to `runs/08_vt_swap.rst`). Release 1.1 fixed the register ring at any clock ratio through a reviewed change of the plan and interface, a patch of the RTL and tests, and an ECO on release 1.0's routed database that ends on SIGNOFF PASS with `equiv`, `rtl` and `[frozen]` passing (`runs/09_eco_ring.rst`). The Liberty views now carry an early view for each corner, and the views test compares hold at every port. The project's own checks pass on runs 14 and 15, and each is seen to fail on a bad input (`make check-scripts-bad`, in CI). No file under `signoff/` lists a pending item.
+Closed: the fill stage's place. Runs 17 and 18 placed it at mid-width, where it raised the global route's overflows from 52 to 318 or more and saved no hold cells, so it stays at the edges and the plan says so. Also closed: the specification (`doc/`), the reference model and its cases, the RTL and its self-checking bench (twelve runs; coverage and mutants in CI), the constraints for `func` and `shift`, and the flow from synthesis to a routed, filled database with DEF, netlist, SPEF, GDS and the hand-off views, which are read back into a test level of their own. Release 1.0 closed timing, slew, IR and DRC on the frozen RTL (`runs/05_closure.rst` to `runs/08_vt_swap.rst`). Release 1.1 fixed the register ring at any clock ratio through a reviewed change of the plan and interface, a patch of the RTL and tests, and an ECO on release 1.0's routed database that ends on SIGNOFF PASS with `equiv`, `rtl` and `[frozen]` passing (`runs/09_eco_ring.rst`). The Liberty views now carry an early view for each corner, and the views test compares hold at every port. The project's own checks pass on runs 14, 15 and 20, and each is seen to fail on a bad input (`make check-scripts-bad`, in CI). `signoff/pending` lists release 1.2's misses with their figures.
 
 Open:
 
+- Release 1.2 is not signed off. Its open targets are in the section above and in `signoff/pending`: power 76.87 mW against 76.0 mW, standard-cell leakage 25% lower against 40%, setup +6.3 ps and hold +5.6 ps under release 1.1's margins, and the slew limit at 22 SE pins in run 20. The remaining causes of power are the ungated registers (4.86 mW, the dependency matrices 2.93 mW of it) and the repair buffers (6.24 mW).
+- Timing-driven placement keeps the repair of its first pass, made before the cells settle (2,125 buffers, 11.5% of the cell area in run 16). Placing without it (run 21) stopped in the clock tree stage's `repair_design` with `ORD-2018`, which is not traced.
 - The ECO's routing moved 135 neighbouring nets, 57 of them more than 5 um from any changed net and 37 of them clock nets. A net that only loses a load is routed again in full, and the router's repair rips up the nets in its windows. Keeping such wires, connecting new loads to the nearest branch and holding the other nets as special nets are not done (`runs/09_eco_ring.rst`).
 - `signoff` runs the DRC deck on a draw of 40 of the die's 198 windows. Release 1.1's layout differs from release 1.0's in 65 windows, and its default draw took 16 of them. Seventeen more draws (`--only drc --seed 12` to `28`) passed on release 1.1's GDS and, with the default draw, covered all 65 and 172 of the 198 windows in all. The other 26 windows are unchanged and were not drawn on release 1.1. On release 1.0's GDS, twelve draws had covered about 165.
-- `fill_stage` was planned at mid-width. The layout puts its 256 data flip-flops at the west edge and its 24 control flip-flops at the east edge, and both halves meet their budgets (`make check-fill`, `doc/plan.rst`). Moving it waits for a full re-implementation.
 - The routing ECO stage of release 1.0 (`make eco`), for timing repair that adds or resizes cells, is not in the chain to the GDS (`runs/07_release.rst`).
 
 Known weaknesses:
@@ -71,7 +104,8 @@ Known weaknesses:
 - The ECO's logic stage finds changed registers by random simulation over 16,384 vectors and by the leaves that each cone reads. Its first version, with 4,096 vectors and no leaf comparison, missed 8 registers, which `equiv` then found. `equiv` is the proof.
 - The crossing delays and resets shorter than the interface's minimum (review findings T5 and T6) are stated in the interface and not simulated, because RTL simulation has no crossing delay.
 - The placement estimate of wire delay is far from the global route's: run 8 went from -1.1 ps at the clock tree to -195.0 ps on the global route before repair, so most of the repair falls to global routing, which takes about half an hour.
-- Of the clock tree stage's 3,439 hold buffers, 2,409 pad the inputs' port buffers against the 0 ps hold budget at the registers' mean clock arrival.
+- The swap stage keeps flip-flops LVT. With them, its rounds were taken back for scan hops whose hold fell just under the 10 ps floor (run 19).
+- In releases 1.0 and 1.1 the swap stage passed its margins to `find_timing_paths -slack_max` in seconds where the tool reads ps, so it acted only on failing paths. This is fixed for release 1.2 (`runs/10_power_recovery.rst`).
 - The locked size setting (`cells = 100000`) is twice the specification's planned 50,000 cells, so `signoff`'s size bar is looser than the plan.
 - Each payload macro counts the power of the kit's typical view, about 3 mW on the workload, above the specification's 2 mW, and the grid is sized for it.
 - One mutant survives in the sign-off mutant runs: the lowest-port choice of a flags result in bank 5, which only changes the stored live side of address micro-ops, which never read it.
@@ -86,7 +120,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 ## Use
 
-The test command is `make ci`. It runs the model's tests and case check, the unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching, the floorplan check with its bad case, `signoff run --early` on the placed database, and every project check on its bad input, and ends with a line of passed and failed steps. On fresh clones of commits 8f4cf2c, d6beb2d and 0091569, `.ci/run` with an empty home folder passed all twelve steps in 19, 17 and 21 minutes.
+The test command is `make ci`. It runs the model's tests and case check, the unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching, the floorplan check with its bad case, `signoff run --early` on the placed database, and every project check on its bad input, and ends with a line of passed and failed steps. On fresh clones of commits 8f4cf2c, d6beb2d and 0091569, `.ci/run` with an empty home folder passed all twelve steps of that time in 19, 17 and 21 minutes, and on commit 25b6032 all eleven steps in 25 minutes (beside run 20).
 
 | Command | Result |
 | --- | --- |
@@ -103,6 +137,7 @@ The test command is `make ci`. It runs the model's tests and case check, the uni
 | `make scan-sim`, `make reset-x` | scan shift through every chain and the four-state reset run on the final netlist |
 | `make check-slvt`, `check-sensor`, `report-clock`, `check-ir-sensor`, `check-throttle`, `check-fill` | the project's checks on the final database and the last sign-off run |
 | `make check-scripts-bad` | each project check on its bad input |
+| `openroad -python scripts/power_breakdown.py DB --power OUT/power/instances.tsv` | power, cells and area by group, leakage by flavour, registers by clock gating and hold cells by what they pad, from a database and sign-off's power of each instance |
 | `make picture`, `make picture-routed`, `make drop-map` | the pictures in `runs/`, from `PLACED_PICTURE_DB` and `ROUTED_PICTURE_DB` when given |
 | `make bank-placement` | each bank's cells and matrix registers against its macro column, and the sensor's distance from the matrix centre, on `PLACED_DB` |
 
@@ -114,6 +149,7 @@ Stages are redone when the content of their inputs changes. `build/` may be a li
 | release 1.0, `make signoff` of a fresh clone of 6a670dc | another machine, core count and memory not recorded with the run | 3 h 28 min, detailed routing 68 min |
 | release 1.1 ECO from release 1.0's routed database (run 14) | this machine | 22.7 min to the GDS and views (route stage 15.5), then 19.6 min for `signoff run` and the project's checks |
 | release 1.1, `make signoff` from an empty build folder (run 15) | this machine, 15 cores, 47 GiB | 2 h 05 min, peak 24.8 GiB: release 1.0 to its filled database 80.5 min (global route with repair 32, detailed routing 30), the ECO to its GDS and views 24, `signoff run` 13.5, the project's checks 7 |
+| release 1.2 flow, `make signoff THREADS=10` from an empty build folder (run 20) | this machine, 15 cores, 47 GiB | 1 h 58 min, peak 21.3 GiB, with the swap stage's recovery 14 min |
 
 ## Layout of the repository
 
