@@ -23,10 +23,15 @@ set_load 10 [all_outputs]
 # Variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
-# The payload macro has only a typical view, and the sensor's views give the
-# same budgets at every corner, so both take 10% in place of 5%.
+# The payload macro has only a typical view, so its arcs take 10% in place of
+# 5%, and its setup and hold checks are both raised by 10%. A check factor
+# below one would shrink the hold checks. The sensor's output arcs take the
+# same 10%, while its setup and hold are budgets that hold at every corner
+# and take no derate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_32x46 */droop_sensor}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_32x46 */droop_sensor}]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_32x46]
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -172,11 +172,13 @@ module issue_bank
       live_b[n] = resolved_q[n] ? live_b_q[n] : live_now[n];
       side_ok[n] = (select_q[n] & live_b[n]) ? clear_b[n] : clear_a[n];
       pred_ok[n] = ~pred_read_q[n] | resolved_q[n] | match_now[n];
-      ready[n] = valid_q[n] & ~granted_q[n] & pred_ok[n] & side_ok[n] & ~hold[n];
+      ready[n] = valid_q[n] & ~granted_q[n] & pred_ok[n] & side_ok[n];
     end
   end
 
-  // Oldest ready entry, throttle at the last gate
+  // Oldest ready entry, hold and throttle at the last gate
+  // The hold is applied after the age compare, so that a held oldest entry
+  // blocks younger grants and is never passed by a stream of multiplies.
   logic [ENTRIES-1:0] older_ready;
   logic [ENTRIES-1:0] grant;
   logic               any_grant;
@@ -184,7 +186,7 @@ module issue_bank
   always_comb begin
     for (int n = 0; n < ENTRIES; n++) begin
       older_ready[n] = |(ready & age_q[n]);
-      grant[n] = ready[n] & ~older_ready[n] & allow;
+      grant[n] = ready[n] & ~older_ready[n] & ~hold[n] & allow;
     end
   end
 

@@ -354,9 +354,9 @@ module bank_tb;
     check_grant("MUL dependent", x, c + 4);
     check_grant("ALU producer", z, c + 2);
     check_grant("ALU held two cycles after MUL", y, c + 4);
-    check_grant("MUL in the held cycle", m2, c + 3);
-    check_grant("second MUL dependent", v, c + 6);
-    check_grant("ALU held after second MUL", w, c + 6);
+    check_grant("younger MUL waits for the held ALU", m2, c + 5);
+    check_grant("second MUL dependent", v, c + 8);
+    check_grant("ALU after second MUL", w, c + 6);
 
     // Slot reuse keeps the age order
     // A sits in slot 3 and B in the last slot but one. Once A has left, C
