@@ -102,20 +102,14 @@ def simulate(groups, entries, limit=200000):
         # Select in every bank, from the state at the start of the cycle
         grants = []
         for bank in range(BANKS):
-            blocked = bank == 3 and (cycle - 2) in mul_grant
-            for seq in resident[bank]:
-                entry = entries[seq]
-                if timing.written[seq] >= cycle:
-                    continue
-                if blocked and entry.kind == model.KIND_SINGLE:
-                    continue
-                if any(dep != model.NONE and timing.wake.get(dep, NEVER) > cycle
-                       for dep in entry.deps):
-                    continue
-                if entry.fdep != model.NONE and resolved.get(entry.fdep, NEVER) > cycle:
-                    continue
-                grants.append((bank, seq))
-                break
+            oldest = next((seq for seq in resident[bank]
+                           if ready(timing, entries[seq], cycle, resolved)), None)
+            if oldest is None:
+                continue
+            # Bank 3 holds after the age order, so a held ALU entry also blocks younger multiplies
+            if bank == 3 and (cycle - 2) in mul_grant and entries[oldest].kind == model.KIND_SINGLE:
+                continue
+            grants.append((bank, oldest))
         timing.grants_per_cycle[cycle] = len(grants)
 
         # Dispatch of the head group
@@ -186,6 +180,14 @@ def simulate(groups, entries, limit=200000):
     if left:
         timing.problems.append(f"{left} entries never issued within {limit} cycles")
     return timing
+
+
+def ready(timing, entry, cycle, resolved):
+    if timing.written[entry.seq] >= cycle:
+        return False
+    if any(dep != model.NONE and timing.wake.get(dep, NEVER) > cycle for dep in entry.deps):
+        return False
+    return entry.fdep == model.NONE or resolved.get(entry.fdep, NEVER) <= cycle
 
 
 def release(free_from, timing, seq):

@@ -605,18 +605,13 @@ module tb_issue_scheduler;
     return 1'b1;
   endfunction
 
-  function automatic int oldest_ready(input int bank, input int at);
+  function automatic int oldest_entry(input int bank, input int at);
     int best;
     int r;
-    bit multiply_only;
     best = NONE;
-    multiply_only = bank == 3 && grant_kind[3][(at - 2) & 3] == KIND_MUL;
     for (int i = 0; i < ENTRIES; i++) begin
       r = slot_record[bank][i];
       if (r == NONE || !record_ready(r, at)) begin
-        continue;
-      end
-      if (multiply_only && records[r].kind != KIND_MUL) begin
         continue;
       end
       if (best == NONE || records[r].write_cycle < records[best].write_cycle) begin
@@ -624,6 +619,20 @@ module tb_issue_scheduler;
       end
     end
     return best;
+  endfunction
+
+  // Apply the bank 3 hold after the age order, so that a held oldest entry blocks every younger multiply
+  function automatic int oldest_ready(input int bank, input int at);
+    int best;
+    best = oldest_entry(bank, at);
+    if (best != NONE && multiply_hold(bank, at) && records[best].kind != KIND_MUL) begin
+      return NONE;
+    end
+    return best;
+  endfunction
+
+  function automatic bit multiply_hold(input int bank, input int at);
+    return bank == 3 && grant_kind[3][(at - 2) & 3] == KIND_MUL;
   endfunction
 
   function automatic bit warn_at(input int at);
@@ -801,7 +810,10 @@ module tb_issue_scheduler;
       end
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        if (iss_valid[b] && candidate[b] == NONE) begin
+        if (iss_valid[b] && candidate[b] == NONE && oldest_entry(b, at) != NONE) begin
+          report_error($sformatf("port %0d issues, its oldest ready entry %0d (rob %h) was held in cycle %0d", b,
+                                 oldest_entry(b, at), records[oldest_entry(b, at)].rob, at));
+        end else if (iss_valid[b] && candidate[b] == NONE) begin
           report_error($sformatf("port %0d issues, no entry of bank %0d was ready in cycle %0d", b, b, at));
         end else if (!iss_valid[b] && candidate[b] != NONE) begin
           report_error($sformatf("port %0d idle, entry %0d (rob %h) was ready in cycle %0d", b, candidate[b],
@@ -2125,7 +2137,7 @@ module tb_issue_scheduler;
     int r;
     int shapes [7][4];
     int widths [7];
-    int measured [BANKS];
+    bit seen [BANKS];
 
     // Group shapes as classes in slot order
     shapes[0] = '{CLASS_ALU, 0, 0, 0};
@@ -2142,7 +2154,9 @@ module tb_issue_scheduler;
     widths[5] = 1;
     shapes[6] = '{CLASS_MUL, CLASS_ALU, CLASS_ALU, CLASS_ALU};
     widths[6] = 4;
-    measured = '{NONE, NONE, NONE, NONE, NONE, NONE};
+    for (int b = 0; b < BANKS; b++) begin
+      seen[b] = 1'b0;
+    end
     start_core();
     for (int s = 0; s < 7; s++) begin
       wait_idle();
@@ -2155,17 +2169,192 @@ module tb_issue_scheduler;
       void'(build_finish(cycle + 2));
       wait_idle();
       for (int k = build_first; k < record_count; k++) begin
-        measured[records[k].bank] = records[k].issue_cycle - groups[records[k].group].taken_cycle;
+        check_latency(k, 4);
+        seen[records[k].bank] = 1'b1;
       end
     end
     for (int b = 0; b < BANKS; b++) begin
-      if (measured[b] == NONE) begin
+      if (!seen[b]) begin
         report_error($sformatf("no ready micro-op was measured on bank %0d", b));
-      end else if (measured[b] != 4) begin
-        report_error($sformatf("bank %0d: %0d cycles from dispatch to issue, specified 4", b, measured[b]));
       end
     end
+
+    // Put multiply groups at these offsets from the group of four ALU micro-ops
+    latency_behind_multiplies('{-2}, 5);
+    latency_behind_multiplies('{-2, -1}, 6);
+    latency_behind_multiplies('{-1}, 4);
+    latency_behind_multiplies('{-3, -2, -1, 1, 2, 3}, 6);
     $display("FIGURE dispatch_to_issue_cycles %0d", measured_latency);
+  endtask
+
+  function automatic void check_latency(input int r, input int expected);
+    int latency;
+    if (records[r].issue_cycle == NONE) begin
+      report_error($sformatf("entry %0d was never issued", r));
+      return;
+    end
+    latency = records[r].issue_cycle - groups[records[r].group].taken_cycle;
+    if (latency != expected) begin
+      report_error($sformatf("entry %0d on bank %0d: %0d cycles from dispatch to issue, specified %0d", r,
+                             records[r].bank, latency, expected));
+    end
+  endfunction
+
+  // Measure the ALU entry of bank 3 with multiply groups taken before and after its group. The multiplies
+  // taken after it wait behind an older ready entry, so they are not measured.
+  task automatic latency_behind_multiplies(input int offsets [$], input int expected);
+    uop_t u;
+    int r;
+    int first;
+    int base;
+    int target;
+    int alu_group;
+    int multiply_groups [$];
+    string detail;
+
+    wait_idle();
+    first = record_count;
+    base = cycle + 6;
+    alu_group = NONE;
+    target = NONE;
+    detail = "";
+
+    // Build the groups in program order
+    for (int i = 0; i <= offsets.size(); i++) begin
+      if (alu_group == NONE && (i == offsets.size() || offsets[i] > 0)) begin
+        build_start();
+        for (int k = 0; k < GROUP; k++) begin
+          target = build_add(k, plain_uop(CLASS_ALU), 4'h0, 0, NONE, NONE, NONE);
+          records[target].measure = 1'b1;
+        end
+        alu_group = build_finish(base);
+      end
+      if (i < offsets.size()) begin
+        build_start();
+        u = plain_uop(CLASS_MUL);
+        u.src1_valid = 1'b1;
+        u.src1_ready = 1'b1;
+        r = build_add(0, u, 4'h0, 0, NONE, NONE, NONE);
+        records[r].measure = offsets[i] < 0;
+        multiply_groups.push_back(build_finish(base + offsets[i]));
+        detail = {detail, $sformatf(" %0d", offsets[i])};
+      end
+    end
+    wait_idle();
+
+    // Check that the bench built the shape it wanted
+    for (int i = 0; i < offsets.size(); i++) begin
+      if (groups[multiply_groups[i]].taken_cycle - groups[alu_group].taken_cycle != offsets[i]) begin
+        report_error($sformatf("bench took a multiply group %0d cycles from the ALU group, wanted %0d",
+                               groups[multiply_groups[i]].taken_cycle - groups[alu_group].taken_cycle, offsets[i]));
+      end
+    end
+    if (records[target].bank != 3) begin
+      report_error($sformatf("bench placed the last ALU micro-op on bank %0d, wanted bank 3", records[target].bank));
+    end
+    for (int k = first; k < record_count; k++) begin
+      if (records[k].measure) begin
+        check_latency(k, (k == target) ? expected : 4);
+      end
+    end
+    report_progress($sformatf("multiply groups at%s cycles: ALU entry %0d on bank 3 issued %0d cycles after dispatch, specified %0d",
+                              detail, target, records[target].issue_cycle - groups[alu_group].taken_cycle, expected));
+  endtask
+
+  // An ALU entry of bank 3 that becomes ready behind one ready multiply per cycle
+  // Run after the latency program, on the running core
+  task automatic test_multiply_stream();
+    int lengths [4];
+    lengths = '{8, 16, 32, 64};
+    foreach (lengths[i]) begin
+      multiply_stream(lengths[i]);
+    end
+  endtask
+
+  task automatic multiply_stream(input int length);
+    uop_t u;
+    int r;
+    int load;
+    int target;
+    int base;
+    int first_multiply;
+    int ready_cycle;
+    int delay;
+    bit held;
+
+    wait_idle();
+    base = cycle + 4;
+
+    // Send a load and keep its completion back
+    build_start();
+    u = plain_uop(CLASS_ADDRESS);
+    u.dst_valid = 1'b1;
+    u.dst = allocate_tag();
+    load = build_add(0, u, 4'h0, NONE, NONE, NONE, NONE);
+    void'(build_finish(base));
+
+    // Send four ALU micro-ops, the last waiting for the load on bank 3
+    build_start();
+    for (int i = 0; i < GROUP; i++) begin
+      u = plain_uop(CLASS_ALU);
+      if (i == GROUP - 1) begin
+        u.src1 = records[load].payload[97:90];
+        u.src1_valid = 1'b1;
+        u.src1_ready = 1'b0;
+      end
+      r = build_add(i, u, 4'h0, 0, (i == GROUP - 1) ? load : NONE, NONE, NONE);
+    end
+    target = r;
+    void'(build_finish(base + 1));
+
+    // Send one ready multiply per cycle
+    first_multiply = record_count;
+    for (int k = 0; k < length; k++) begin
+      build_start();
+      u = plain_uop(CLASS_MUL);
+      u.src1_valid = 1'b1;
+      u.src1_ready = 1'b1;
+      void'(build_add(0, u, 4'h0, 0, NONE, NONE, NONE));
+      void'(build_finish(base + 2 + k));
+    end
+    report_progress($sformatf("stream of %0d multiplies behind ALU entry %0d", length, target));
+
+    // Complete the load halfway through the stream
+    wait_issued(load);
+    while (groups[records[first_multiply + length / 2].group].taken_cycle == NONE) begin
+      @(cycle_done);
+    end
+    schedule_event(cycle + 1, load, 1'b0, NONE);
+    wait_idle();
+
+    // Measure from the load's wakeup
+    if (records[target].bank != 3) begin
+      report_error($sformatf("bench placed the waiting ALU micro-op on bank %0d, wanted bank 3",
+                             records[target].bank));
+    end
+    if (records[load].done_cycle == NONE || records[target].grant_cycle == NONE) begin
+      report_error($sformatf("stream of %0d: the load or the ALU entry %0d never issued", length, target));
+      return;
+    end
+    ready_cycle = records[load].done_cycle + 1;
+    if (records[target].write_cycle >= ready_cycle) begin
+      ready_cycle = records[target].write_cycle + 1;
+    end
+    held = 1'b0;
+    for (int k = first_multiply; k < first_multiply + length; k++) begin
+      held |= records[k].grant_cycle == ready_cycle - 2;
+    end
+    if (!held) begin
+      report_error($sformatf("stream of %0d: no multiply was granted two cycles before cycle %0d, so nothing held the ALU entry",
+                             length, ready_cycle));
+    end
+    delay = records[target].grant_cycle - ready_cycle;
+    report_progress($sformatf("stream of %0d: ALU entry %0d ready in cycle %0d, granted %0d cycles later", length,
+                              target, ready_cycle, delay));
+    if (delay > 2) begin
+      report_error($sformatf("stream of %0d: ALU entry %0d granted %0d cycles after it became ready, at most 2 allowed",
+                             length, target, delay));
+    end
   endtask
 
   // Choose a condition that the new flags decide one way and the old ones the other
@@ -2962,7 +3151,10 @@ module tb_issue_scheduler;
 
     case (test_name)
       "workload", "directed", "random", "random2": test_cases(test_name);
-      "latency": test_latency();
+      "latency": begin
+        test_latency();
+        test_multiply_stream();
+      end
       "flags_timing": test_flags_timing();
       "droop": test_droop();
       "ring": test_ring();

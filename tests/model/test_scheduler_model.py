@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import make_cases  # noqa: E402
 import scheduler_model as model  # noqa: E402
+import timing  # noqa: E402
 
 NONE = model.NONE
 EMPTY = 0
@@ -280,6 +281,31 @@ def test_flags_writer_record():
     entry, = model.run([group(flags_writer(0, 3, dst=0x10))], {0: (0b1010, 7)})
     assert (entry.nzcv, entry.latency) == (0b1010, 7)
     assert payload(entry, "fdst") == 3 and payload(entry, "fdst_write") == 1
+
+
+# Cycle estimate
+
+def test_held_alu_entry_blocks_younger_multiply():
+    load = slot(model.CLASS_ADDR, rob=0, dst=0x09, sources=[(0x01, 1)])
+    alus = [slot(rob=1 + number, dst=0x10 + number, sources=[(0x02, 1)]) for number in range(3)]
+    waiting = slot(rob=4, dst=0x13, sources=[0x09])
+    multiplies = [group(slot(model.CLASS_MUL, rob=5 + number, dst=0x20 + number, sources=[(0x03, 1)]))
+                  for number in range(6)]
+    groups = [group(load), group(*alus, waiting)] + multiplies
+    entries = model.run(groups, {0: (0, 1)})
+    estimate = timing.simulate(groups, entries)
+    assert estimate.problems == []
+    assert estimate.bank[4][0] == 3
+
+    # Load granted in 2, completed in 5, so the ALU entry is ready from 6
+    assert estimate.granted[0] == 2 and estimate.wake[0] == 6
+    multiply_grants = [estimate.granted[seq] for seq in range(5, 11)]
+    assert multiply_grants[:2] == [4, 5]
+
+    # Multiplies of 4 and 5 hold it in 6 and 7, and the next multiply waits behind it
+    assert estimate.granted[4] == 8
+    assert estimate.grants_per_cycle[6] == 0 and estimate.grants_per_cycle[7] == 0
+    assert multiply_grants[2] == 9
 
 
 # Case files
