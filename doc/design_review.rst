@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan in `Plan of the issue scheduler <plan.rst>`_ was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding is a concrete case, worked through the plan, that fails. The plan was then fixed as the table states. Findings R1 to R14 come from the first reading, which covered ordinary operation, limits and resets, and the budgets. Findings S1 to S5 come from a second reading of the fixed plan. A later change to the architecture gets the same review, and its findings are added here. Findings T1 to T7 come from the review of release 1.1's change, which makes the register ring work at any ratio of ``core_clk`` and ``ring_clk``. That reviewer had only the requirements, the interface and the changed section of the plan, and worked each case on paper and in a small two-clock event model of the reviewer's own, with crossing delays of 0.05 to 1 ns. Findings P1 to P6 come from the review of release 1.2's power and area recovery by one reviewer who had only the requirements and the plan with release 1.1's power breakdown, and worked each case with the plan's figures.
+The plan in `Plan of the issue scheduler <plan.rst>`_ was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding is a concrete case, worked through the plan, that fails. The plan was then fixed as the table states. Findings R1 to R14 come from the first reading, which covered ordinary operation, limits and resets, and the budgets. Findings S1 to S5 come from a second reading of the fixed plan. A later change to the architecture gets the same review, and its findings are added here. Findings T1 to T7 come from the review of release 1.1's change, which makes the register ring work at any ratio of ``core_clk`` and ``ring_clk``. That reviewer had only the requirements, the interface and the changed section of the plan, and worked each case on paper and in a small two-clock event model of the reviewer's own, with crossing delays of 0.05 to 1 ns. Findings P1 to P6 come from the review of release 1.2's power and area recovery by one reviewer who had only the requirements and the plan with release 1.1's power breakdown, and worked each case with the plan's figures. Findings H1 to H4 come from the review of the change that applies bank 3's multiply hold after the age compare. That reviewer had only the requirements, the plan and the interface, and worked each case cycle by cycle and in two small models of the reviewer's own, of bank 3 alone and of banks 0 to 3 with the dispatch buffer.
 
 Bench runs are named by their ``+test=`` argument, and runs of the ring unit bench (``tests/unit/tb_ring.sv``) by their ``core_clk`` period. Placed timing, the IR figures and the drop map are recorded in ``runs/``.
 
@@ -175,5 +175,25 @@ Bench runs are named by their ``+test=`` argument, and runs of the ring unit ben
      - low
      - The swap stage was tried on run 16's routed database (run 19), and the release is judged by ``make signoff`` on the routed block.
      - runs 19 and 20
+   * - H1
+     - Bank 3 granted multiplies in t and t+1, an ALU micro-op taken in t is its oldest ready entry in t+2, and two older multiplies become ready in t+3 and t+4. They are granted first, and each holds the ALU entry two cycles later, so it shows in t+9 (t+13 at worst with 6 entries). The interface said a held oldest ALU entry is granted at the latest two cycles after it is ready.
+     - medium
+     - The interface states that bound only while the ALU entry stays the oldest ready entry, and says that an older multiply granted meanwhile holds it again. The latency figure is defined for a bank in which no older entry is ready before the grant. A hold that keeps the ALU entry ahead of such older entries would break the age order and is not made.
+     - ``latency`` (streams of 8 to 64 multiplies behind a bank-3 ALU entry) and the bench's select check, which expects the oldest ready entry of each bank in every cycle
+   * - H2
+     - The plan said the cycle over the latency bound could only be removed by granting a younger ALU micro-op ahead of an older multiply. The second multiply is granted while the ALU micro-op is still in W, so deferring that multiply by one cycle meets the bound without passing any older entry.
+     - medium
+     - The plan gives the true reason. Deferring the multiply needs a mark made in D, because steering's result comes too late for the select, and the hold of H1. Neither is in the block, and the miss of 6 cycles is listed with the sign-off figures.
+     - ``latency`` (bank 3 after multiply grants in t, and in t and t+1), sign-off goals
+   * - H3
+     - Repeated groups of a multiply and three ALU micro-ops, twice, then four ALU micro-ops: bank 3 idles in the held cycles of its oldest ALU entry, and the reviewer's model dispatches 2.40 micro-ops per cycle, against 3.69 with the hold ahead of the age compare.
+     - medium
+     - None in this change, which is what bounds the wait of a held ALU entry. The plan states that its sustained figure is the workload's and gives these figures as the model's.
+     - none; the bench's workload dispatches 4.0 per cycle, and no bench run has such a stream
+   * - H4
+     - The interface left open which cycle after a multiply grant is held, whether a multiply that the throttle holds back counts, and whether a core reset clears the hold.
+     - low
+     - The interface names cycle s+2 after a grant in s, says that a multiply held back by the throttle holds nothing, and lists the hold among the state that a core reset clears.
+     - ``latency`` for cycle s+2; the throttle and reset cases are stated and not tested on their own
 
 The review also corrected two figures of the plan. The macro has 152 signal pins (154 with its supplies), and its derated read time is 240 ps, not the 218 ps of its typical view.

@@ -14,7 +14,7 @@ What the neighbours must do
    * - rename
      - Holds an offered group on ``disp_valid`` and ``disp_uop`` until a cycle with ``disp_ready`` high takes it. A group that has not been taken may be changed or withdrawn.
    * - rename
-     - Fills slots in program order with slot 0 oldest, keeps the reserved bits ``[159:148]`` at zero, and gives every select class ALU and a flags read.
+     - Fills slots in program order with slot 0 oldest, keeps the reserved bits ``[159:148]`` at zero, and gives every select class ALU, a flags read, valid sources 1 and 2 and no valid source 3.
    * - rename
      - Never reallocates a physical tag as a destination while an earlier writer of that tag may still be resident in the block.
    * - rename
@@ -22,7 +22,7 @@ What the neighbours must do
    * - rename and execution
      - Keep at most one flags result in flight for each flags tag.
    * - execution
-     - Accepts a micro-op on every issue port in every cycle, because the issue ports have no ready signal.
+     - Accepts a micro-op on every issue port in every cycle, because the issue ports have no ready signal, and never returns a flags result for a micro-op issued before a core reset.
    * - load/store unit
      - Returns a load completion with the entry index shown on ``iss_entry``, and never returns one for a load issued before a core reset.
    * - ring master
@@ -375,7 +375,7 @@ Each reset is active low, may be asserted at any time without a clock, and takes
      - the ring keeps forwarding packets and answers ID, and accesses to the core's registers fail
      - the core keeps scheduling, and a ring access that was open gets no response
 
-The data outputs (``iss_payload``, ``iss_entry``, ``fill_out_data`` and the ``ring_out_*`` fields other than valid) carry no meaning while their valid bit is 0. After a core reset you must not return a load completion for a load that was issued before it. The state that each reset clears is given in `Interface of the issue scheduler <interface.rst>`_, section Resets.
+The ``ring_out_*`` fields other than valid carry no meaning while ``ring_out_valid`` is 0, and the issue and fill data outputs hold their last values. The state that each reset clears is given in `Interface of the issue scheduler <interface.rst>`_, section Resets.
 
 Scan
 ----

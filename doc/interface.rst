@@ -296,7 +296,7 @@ An entry is ready in a cycle when it is valid, has not been granted, its predica
 
 The granted entry's payload is read in the next cycle (stage R) and shown at the bank's issue port in the cycle after that (stage I): a grant in cycle s shows ``iss_valid[k]`` high in cycle s+2 for one cycle, with ``iss_payload`` and ``iss_entry``. While ``iss_valid[k]`` is low, ``iss_payload[k]`` and ``iss_entry[k]`` keep the values of the last micro-op shown on port k.
 
-A micro-op that is ready on arrival, in a bank with no older ready entry, is taken in cycle t, is in W in t+1, granted in t+2, and shows at its port in cycle t+4.
+A micro-op that is ready on arrival, in a bank in which no older entry is ready before its grant, is taken in cycle t, is in W in t+1, granted in t+2, and shows at its port in cycle t+4. An ALU micro-op on bank 3 is the exception, because of the multiply hold (Wakeup): after a multiply grant in t it shows in t+5, and after multiply grants in t and t+1 it shows in t+6, six cycles after it was taken. A multiply granted in t+1 alone does not delay it.
 
 Wakeup
 ~~~~~~
@@ -322,9 +322,9 @@ An entry's wakeup is the cycle from which its dependents can be granted.
      - the cycle after its flags result arrives
      - c+3, for a flags result in cycle c
 
-The entry is freed at the end of its wakeup cycle, and its slot can take a new entry from the next cycle on. A load completion acts only on an entry that holds a load that has been granted. A completion for any other entry index, for a load that has not been granted, or for an entry that was discarded by a reset, is ignored. Two completions in one cycle both act. The same index on both ports acts once. The load's own grant and its completion cannot meet, because its index is shown at ``iss_entry`` two cycles after the grant.
+The entry is freed at the end of its wakeup cycle, and its slot can take a new entry from the next cycle on. An entry that writes flags is freed at the wakeup of its class, and readers of its flags tag wait for its flags result through the flags table. A load completion acts only on an entry that holds a load that has been granted. A completion for any other entry index, for a load that has not been granted, or for an entry that was discarded by a reset, is ignored. Two completions in one cycle both act. The same index on both ports acts once. The load's own grant and its completion cannot meet, because its index is shown at ``iss_entry`` two cycles after the grant.
 
-Bank 3 holds multiply and ALU entries. Because a multiply result and a single-cycle result must never leave port 3 in the same cycle, bank 3 grants no ALU entry two cycles after it has granted a multiply, and grants another ready entry of the bank in that cycle if there is one.
+Bank 3 holds multiply and ALU entries. Because a multiply result and a single-cycle result must never leave port 3 in the same cycle, bank 3 grants no ALU entry in cycle s+2 after a multiply grant in cycle s. A multiply that the throttle holds back is not granted and holds nothing. The hold applies after the age order. In a held cycle a multiply is granted only if it is the oldest ready entry, and while the oldest ready entry is an ALU entry, bank 3 grants nothing. An ALU entry that stays the oldest ready entry is therefore granted at the latest two cycles after it is ready. An older entry that becomes ready while it waits is granted first, and an older multiply granted in this way holds it again two cycles later.
 
 Throttle
 --------
@@ -339,13 +339,13 @@ Fill bus
 Register ring
 -------------
 
-A ring packet is one ``ring_clk`` cycle with ``valid`` high. The other fields of ``ring_out`` have no meaning while ``ring_out_valid`` is low, and they are unknown after a reset until the first packet leaves, because their register is loaded only with a packet. A request has ``ack`` 0, a ``write`` bit, a 12-bit address and 32 bits of write data. This node answers addresses ``0x300`` to ``0x3FF`` and forwards every other packet, and every response (``ack`` 1), unchanged and one ``ring_clk`` cycle later. A request to this node is taken off the ring and answered by one response packet with ``ack`` 1, the request's address, the read data (0 for a write), and ``write`` 1 when the access failed or 0 when it succeeded. A response from a core-side register leaves within 10 ``ring_clk`` cycles plus 8 ``core_clk`` cycles after the edge at which the request was taken, because the register is in the core domain. A response from the ring domain leaves one ``ring_clk`` cycle after the request.
+A ring packet is one ``ring_clk`` cycle with ``valid`` high. The other fields of ``ring_out`` have no meaning while ``ring_out_valid`` is low, and they are unknown after a reset until the first packet leaves, because their register is loaded only with a packet. A request has ``ack`` 0, a ``write`` bit, a 12-bit address and 32 bits of write data. This node answers addresses ``0x300`` to ``0x3FF`` and forwards every other packet, and every response (``ack`` 1), unchanged and one ``ring_clk`` cycle later. A request to this node is taken off the ring and answered by one response packet with ``ack`` 1, the request's address, the read data (0 for a write or a failed access), and ``write`` 1 when the access failed or 0 when it succeeded. A response from a core-side register leaves within 10 ``ring_clk`` cycles plus 8 ``core_clk`` cycles after the edge at which the request was taken, because the register is in the core domain. A response from the ring domain leaves one ``ring_clk`` cycle after the request.
 
-The ring master keeps one packet outstanding and waits for it to return before it sends the next, so a forwarded packet never meets a response of this node. An address whose two low bits are not zero fails. The crossing to the core domain works at any ratio of ``core_clk`` to ``ring_clk``, so you can trim the sensor while ``core_clk`` runs slow or is being brought up. A core-side access waits for ``core_clk``, and its response does not leave while ``core_clk`` is stopped.
+The ring master keeps one packet outstanding and waits for it to return before it sends the next, so a forwarded packet never meets a response of this node. The crossing to the core domain works at any ratio of ``core_clk`` to ``ring_clk``, so you can trim the sensor while ``core_clk`` runs slow or is being brought up. A core-side access waits for ``core_clk``, and its response does not leave while ``core_clk`` is stopped.
 
-In this section a domain leaves reset when its synchronized reset rises, at the second rising edge of its clock after its pin rises (Resets). A reset pin must stay low for at least three cycles of the slower of the two clocks. The edge counts below can be one edge later when a reset edge falls within the crossing delay of an edge of the other clock.
+In this section a domain leaves reset when its synchronized reset rises, at the second rising edge of its clock after its pin rises (Resets). A reset pin must stay low for at least three cycles of the slower of the two clocks. The edge counts below can be one edge later when a reset edge falls within the crossing delay of an edge of the other clock. The constraints bound that delay at 1.111 ns for the clock crossings and ``core_rst_n``, and at 10 ns for ``ring_rst_n``.
 
-A core reset is seen in the ring domain at once. An access to a core-side register that is open when ``core_rst_n`` falls normally fails. One response leaves with ``write`` 1 and data 0, and the access has no effect after the reset. If the core side had completed the access just before the reset, its response can still report success with the value that was read, but only if it is on ``ring_out`` by the third ``ring_clk`` edge after ``core_rst_n`` falls. That access took effect before the reset cleared the register. An access to a core-side register taken up to the fourth ``ring_clk`` edge after the core domain leaves reset fails, and one taken from the fifth edge on is performed.
+A core reset is seen in the ring domain at once. An access to a core-side register that is open when ``core_rst_n`` falls normally fails. One response leaves with ``write`` 1 and data 0, and the access has no effect after the reset. This failure response is on ``ring_out`` by the fourth ``ring_clk`` edge after ``core_rst_n`` falls, whether or not ``core_clk`` runs. If the core side had completed the access just before the reset, its response can still report success with the value that was read, but only if it is on ``ring_out`` by the third ``ring_clk`` edge after ``core_rst_n`` falls. That access took effect before the reset cleared the register. An access to a core-side register taken up to the fourth ``ring_clk`` edge after the core domain leaves reset fails, and one taken from the fifth edge on is performed.
 
 A ring reset ends every open access without a response, so you must send it again. The core side stops when ``ring_rst_n`` falls, and it can still complete an access at the first ``core_clk`` edge after the fall. An open access took effect if the core side had performed it by then, and otherwise it never takes effect. If a write to CONTROL or TRIM was open, read the register back and write it again if it differs, because a ring reset that falls at the ``core_clk`` edge that performs the write can leave some bits written and others not. The first cycle after the ring reset takes a request as usual. The core side resumes at the third ``core_clk`` edge after the ring domain leaves reset, so the response to a core-side access taken before then can leave up to 4 ``core_clk`` cycles later than the bound above. It sees the outcome of the access that was open at the reset.
 
@@ -385,7 +385,7 @@ When both domains are in reset, the open access gets no response and has no effe
      - 0
      - ``[15:0]`` droop warnings counted, wrapping
 
-Register bits that the table does not name read 0. A write to a read-only register is ignored and succeeds. Any other address in the node's range fails. An access to CONTROL, TRIM, TEMP or WARN_COUNT fails while the core domain is in reset, or when a core reset happened while it was open, and then has no effect.
+Register bits that the table does not name read 0. A write to a read-only register is ignored and succeeds. Any other address in the node's range fails. An address whose two low bits are not zero fails in the ring domain, one ``ring_clk`` cycle after the request. An aligned address without a register (``0x314`` to ``0x3FC``) goes to the core side and waits for ``core_clk`` like a register. An access to CONTROL, TRIM, TEMP or WARN_COUNT fails while the core domain is in reset, or when a core reset happened while it was open, and then has no effect. TEMP takes a code one ``core_clk`` cycle after ``temp_valid``, and the sensor's ``trim`` and ``enable`` pins show TRIM and CONTROL bit 1 from the edge that writes them.
 
 Resets
 ------
@@ -405,13 +405,13 @@ Each clock domain has its own reset pin, synchronized in its own domain. Asserti
      - ``disp_*``, ``flag_*``, ``ldc_*``, ``fill_in_*``
      - ``ring_in_*``
    * - state cleared
-     - every entry and the dispatch buffer are discarded, the flags table reads resolved with NZCV 0000, the throttle and its count are cleared, CONTROL and TRIM take their reset values
+     - every entry and the dispatch buffer are discarded, bank 3's multiply hold is cleared, the flags table reads resolved with NZCV 0000, the throttle and its count are cleared, CONTROL and TRIM take their reset values
      - the ring node's registers and any open request
    * - other domain
      - the ring keeps running: packets are forwarded, ID is answered, core-side registers fail
      - the core keeps scheduling; the core side of the ring stops at once, and an open access gets no response
 
-After a core reset, the outside must not return a load completion for a load that was issued before the reset.
+After a core reset, the outside must not return a load completion or a flags result for a micro-op issued before the reset.
 
 With ``test_mode`` high the synchronizers are bypassed, and each domain is in reset exactly while its pin is low.
 
@@ -447,7 +447,7 @@ Where requests meet
    * - two micro-ops wanting one bank
      - the older wins, except that a branch or multiply has bank 0 or 3 before ALU micro-ops; the loser and all younger wait
    * - a multiply and an ALU micro-op on bank 3
-     - the ALU micro-op is held for the one cycle in which their results would meet
+     - the ALU micro-op is not granted two cycles after a multiply grant, so their results never meet; while it is the oldest ready entry, no younger multiply is granted, and it waits at most two cycles unless an older entry becomes ready meanwhile
    * - a ring access during a core reset
      - ID succeeds; core-side registers fail
    * - a ring access open when the core resets

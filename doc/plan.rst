@@ -51,7 +51,7 @@ Pipeline
      - t+4
      - The issue port shows the micro-op for one cycle.
 
-A micro-op that is ready on arrival shows at its issue port 4 cycles after the handshake, one cycle inside the bound of 5. The dispatch compare shares W with steering, because a stage of its own would use that spare cycle.
+A micro-op that is ready on arrival shows at its issue port 4 cycles after the handshake, one cycle inside the bound of 5. The dispatch compare shares W with steering, because a stage of its own would use that spare cycle. An ALU micro-op on bank 3 is the exception. Bank 3 grants no ALU entry two cycles after a multiply grant, so that a multiply result and a single-cycle result never leave port 3 together. The hold is applied after the age compare, so a held oldest ALU entry blocks younger multiplies instead of being passed by them. After multiply grants in t and t+1, the ALU micro-op taken in t is held in t+2 and t+3 and shows in t+6, one cycle over the bound. The second multiply is granted while the ALU micro-op is still in W, so the age order does not decide it. Meeting the bound would need bank 3 to defer that multiply by one cycle, from a mark made in D because steering's result comes too late for the select, and to keep a held ALU entry ahead of older entries that become ready while it waits. The block has neither, and the miss is listed with the sign-off figures.
 
 W does fusion, steering, the dispatch compare and the predicate lookup in one cycle, so part of its work is done in D and part is kept off its critical path. As a group is taken, the dispatch buffer checks each of the three adjacent pairs against every fusion condition that depends only on the contents of the two slots, and stores the three marks with the group. Fusion in W then only checks that both halves of a marked pair are still waiting, so the decision to fuse no longer waits for tag compares. One compare is repeated in W to find which operand of the select the producer feeds, and it only steers the fields of the merged entry.
 
@@ -615,7 +615,7 @@ Latency and throughput
      - Plan
    * - dispatch to issue, for a micro-op ready on arrival
      - at most 5 cycles
-     - 4 cycles (D, W, S, R to I)
+     - 4 cycles (D, W, S, R to I), 6 for an ALU micro-op on bank 3 after multiply grants in t and t+1
    * - throttle, from the warning's cycle to the first cycle with at most two ``iss_valid`` bits
      - at most 3 cycles
      - 2 cycles
@@ -626,7 +626,7 @@ Latency and throughput
      - at least 6 per cycle
      - 6 per cycle
 
-The bench prints these as ``FIGURE dispatch_to_issue_cycles``, ``FIGURE throttle_cycles``, ``FIGURE dispatch_per_cycle`` and ``FIGURE issue_peak``.
+The bench prints these as ``FIGURE dispatch_to_issue_cycles``, ``FIGURE throttle_cycles``, ``FIGURE dispatch_per_cycle`` and ``FIGURE issue_peak``. The sustained dispatch is that of the bench's workload. A stream that puts a multiply on bank 3 in two of every three groups is slower, because a held oldest ALU entry leaves bank 3 idle in its held cycles. Repeated groups of a multiply and three ALU micro-ops, twice, then four ALU micro-ops, dispatch 2.40 micro-ops per cycle in the design review's own model of banks 0 to 3, against 3.69 when the hold was applied ahead of the age compare. The bench does not run such a stream.
 
 Power
 ~~~~~
