@@ -1,6 +1,6 @@
 # issue_scheduler
 
-`issue_scheduler` is the integer issue scheduler of a wide out-of-order core. It takes up to four renamed micro-ops per cycle from rename, fuses an inserted select with its producer, holds the micro-ops in six issue banks of six entries (one bank per issue port) and grants the oldest ready entry of each bank every cycle, reading its 138-bit payload from the bank's three payload macros. The power team's droop and thermal sensor sits inside it, and the L2-to-fetch fill bus passes through it. It is one flat ASAP7 block with 18 `fakeregfile_32x46` macros, timed at 900 MHz at SS, 0.63 V, 100 C. Release 1.1 (`doc/release-1.1.rst`) is a functional ECO on release 1.0's routed database that makes the register ring work at any ratio of `core_clk` to `ring_clk`. The sources in this tree are release 1.1's, and release 1.2, a power and area recovery in a full re-implementation from them, is in progress (`doc/plan.rst`, section Power and area recovery; `runs/10_power_recovery.rst`). Its first routed run (run 20) ends on SIGNOFF FAIL, so release 1.2 is **not signed off**, and the table of targets below is release 1.1's.
+`issue_scheduler` is the integer issue scheduler of a wide out-of-order core. It takes up to four renamed micro-ops per cycle from rename, fuses an inserted select with its producer, holds the micro-ops in six issue banks of six entries (one bank per issue port) and grants the oldest ready entry of each bank every cycle, reading its 138-bit payload from the bank's three payload macros. The power team's droop and thermal sensor sits inside it, and the L2-to-fetch fill bus passes through it. It is one flat ASAP7 block with 18 `fakeregfile_32x46` macros, timed at 900 MHz at SS, 0.63 V, 100 C. Release 1.1 (`doc/release-1.1.rst`) is a functional ECO on release 1.0's routed database that makes the register ring work at any ratio of `core_clk` to `ring_clk`. The sources in this tree are release 1.1's, and release 1.2, a power and area recovery in a full re-implementation from them, is in progress (`doc/plan.rst`, section Power and area recovery; `runs/10_power_recovery.rst`). Its first routed run (run 20) ends on SIGNOFF FAIL, so release 1.2 is **not signed off**, and the table of targets below is release 1.1's. The sources now also apply bank 3's multiply hold after the age compare, so that younger multiplies can no longer pass a held ALU entry without bound, and derate the payload macro's setup and hold checks by 10%. Release 1.1 has neither. Run 23 routed these sources (make gds views THREADS=10 on a fresh clone of commit 3e1d5f6, 3 h 24 min beside other work, peak 21.5 GiB): 57,821 cells, setup -15.8 ps after detailed routing and +4.6 ps after the swap stage, hold +6.5 ps, and 3 slew or capacitance pins in the flow's own count. Its sign-off run was started and not finished, so nothing about run 23 is signed off.
 
 ![Routed block](runs/routed.png)
 
@@ -19,7 +19,7 @@ Release 1.1 is **signed off** on run 15 (`runs/09_eco_ring.rst`): a fresh clone 
 | Size | about 50,000 cells | 49,764 synthesized from the new RTL, 59,573 routed (61,195 with taps) | sign-off size, `scripts/check_slvt.py` |
 | Sustained dispatch | 4.0 micro-ops per cycle | 4.000 | bench run workload, RTL and both netlists |
 | Peak issue | 6 micro-ops per cycle | 6 | bench run workload |
-| Dispatch to issue, ready on arrival | at most 5 cycles | 4 | bench run latency |
+| Dispatch to issue, ready on arrival | at most 5 cycles | **missed on the current sources**: 6 for an ALU micro-op on bank 3 after multiply grants in t and t+1, 5 after one in t, 4 on every other bank (release 1.1 measured 4 with idle banks only); listed in `signoff/pending` | bench run latency, commit 29907af |
 | Throttle after a droop warning | at most 3 cycles | 2 in the bench and in gate simulation of both netlists; paths from the warning +195.9 ps setup at SS, +169.3 ps hold at FF | bench run droop, `scripts/throttle_timing.py` |
 | SLVT share | at most 28% of cells | 1,293 cells (2.17%) | `scripts/check_slvt.py` |
 | Starting utilization | 48% | 47.99% at the start of placement, 55.8% routed | `scripts/check_floorplan.py`, `scripts/report_clock.py` |
