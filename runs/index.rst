@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made with the project's flow on this machine, at SS with 5% OCV and 33 ps setup uncertainty, and hold at FF with 8 ps. Runs 1 to 5 stop at detailed placement with ideal clocks and placement parasitics. Run 6 is the first routed run, timed by ``signoff`` on extracted parasitics, and run 7 stops at global routing with its estimate. Run 8 is the frozen RTL routed and signed off with the closure fixes, and its rows give the placement, global route and routed figures. Runs 9 to 11 take the same RTL and placement through later versions of the routing stages. Run 12 takes run 11's routed database through the threshold voltage swap stage and is the first to end on SIGNOFF PASS. Run 13 builds release 1.0 from an empty build folder in one piece. Run 14 is release 1.1, a functional ECO on run 13's routed database. Run 15 builds release 1.1 from an empty build folder in one piece, release 1.0 and the ECO together. Runs 16 to 22 measure release 1.1 and try release 1.2's power and area recovery. Cell counts are the flow's and include the tap cells. Records of the runs that decided something are linked in the last column.
+Every run below was made with the project's flow on this machine, at SS with 5% OCV and 33 ps setup uncertainty, and hold at FF with 8 ps. Runs 1 to 5 stop at detailed placement with ideal clocks and placement parasitics. Run 6 is the first routed run, timed by ``signoff`` on extracted parasitics, and run 7 stops at global routing with its estimate. Run 8 is the frozen RTL routed and signed off with the closure fixes, and its rows give the placement, global route and routed figures. Runs 9 to 11 take the same RTL and placement through later versions of the routing stages. Run 12 takes run 11's routed database through the threshold voltage swap stage and is the first to end on SIGNOFF PASS. Run 13 builds release 1.0 from an empty build folder in one piece. Run 14 is release 1.1, a functional ECO on run 13's routed database. Run 15 builds release 1.1 from an empty build folder in one piece, release 1.0 and the ECO together. Runs 16 to 22 measure release 1.1 and try release 1.2's power and area recovery. Run 23 builds the sources with bank 3's hold after the age compare and the payload macro's check derate, with release 1.2's flow, from an empty build folder. Cell counts are the flow's and include the tap cells. Records of the runs that decided something are linked in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +303,14 @@ Every run below was made with the project's flow on this machine, at SS with 5% 
      - 59,349
      - 
      - `10 <10_power_recovery.rst>`_
+   * - 23
+     - commit 3e1d5f6 (bank 3's hold after the age compare, macro check derate), from an empty build folder
+     - routed, GDS, complete sign-off (OPEN)
+     - +5.1
+     - 0.0
+     - 6.5
+     - 0
+     - 0
+     - 57,821
+     - 7,624.8
+     - `11 <11_bank3_hold.rst>`_
