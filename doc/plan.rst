@@ -681,7 +681,7 @@ After detailed routing, the last setup and slew misses are repaired by swapping 
 Power and area recovery
 -----------------------
 
-Release 1.2 implements release 1.1's RTL again from synthesis, with the aim of lower power and area at every target of the specification and no margin given away. Each issue scheduler is paid 96 times on the processor, so a milliwatt here is about 0.1 W on the chip.
+Release 1.2 implements the block again from synthesis, on release 1.1's function with bank 3's hold after the age compare, with the aim of lower power and area at every target of the specification and no margin given away. Each issue scheduler is paid 96 times on the processor, so a milliwatt here is about 0.1 W on the chip.
 
 Breakdown of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
