@@ -221,5 +221,5 @@ Open after run 23
 
 - The dispatch-to-issue bound of 5 cycles is missed by one cycle on bank 3 after multiply grants in t and t+1 (``signoff/pending``).
 - The power goal (76.63 mW against 76.0 mW), the leakage target (25% against 40%) and release 1.1's setup and hold margins (+5.1 and +6.5 ps against +8.2 and +8.4 ps) stay open from release 1.2's recovery.
-- The DRC deck ran on sign-off's default draw of 40 of the 198 windows, with 0 violations. No further draws were run on this layout.
+- The DRC deck ran on sign-off's default draw of 40 of the 198 windows and on two more draws (``signoff run --only drc --seed 12`` and ``13``, each with its own ``--out``), with 0 violations in each. How many distinct windows the three draws cover was not counted.
 - Icarus cannot compile the top bench, so the bank-3 runs above are Verilator's.

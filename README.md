@@ -96,7 +96,7 @@ Open:
 - Dispatch to issue is 6 cycles on bank 3 after multiply grants in t and t+1, against the bound of 5. The second multiply is granted while the ALU micro-op is still in W. Deferring it needs a mark made at dispatch and a hold that keeps the ALU entry ahead of older entries that become ready meanwhile, and neither is in the block (`doc/plan.rst`, `doc/design_review.rst` H2).
 - Release 1.2's power goal (76.63 mW against 76.0 mW), leakage target (25% lower against 40%) and release 1.1's setup and hold margins (+5.1 ps and +6.5 ps against +8.2 ps and +8.4 ps). The remaining causes of power are the ungated registers (4.86 mW, the dependency matrices 2.93 mW of it) and the repair buffers (5.80 mW).
 - Timing-driven placement keeps the repair of its first pass, made before the cells settle. Placing without it (run 21) stopped in the clock tree stage's `repair_design` with `ORD-2018`, which is not traced.
-- `signoff` runs the DRC deck on a draw of 40 of the die's 198 windows. Only the default draw was run on run 23's layout.
+- `signoff` runs the DRC deck on a draw of 40 of the die's 198 windows. On run 23's GDS the default draw and two more (`--only drc --seed 12` and `13`) passed. How many distinct windows the three draws cover was not counted.
 - The integration notes give the views' tables and margins of runs 12 to 14 (releases 1.0 and 1.1). On run 23's views only `make views-test` was run, and `make views-tables` was not.
 - The ECO's routing in release 1.1 moved 135 neighbouring nets, and keeping their wires is not done (`runs/09_eco_ring.rst`). The routing ECO stage (`make eco`) is not in the chain to the GDS (`runs/07_release.rst`).
 
@@ -124,7 +124,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 ## Use
 
-The test command is `make ci`. It runs the model's tests and case check, the unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching, the floorplan check with its bad case, `signoff run --early` on the placed database, and every project check on its bad input, and ends with a line of passed and failed steps. On fresh clones of commits 8f4cf2c, d6beb2d and 0091569, `.ci/run` with an empty home folder passed all twelve steps of that time in 19, 17 and 21 minutes, on commit 25b6032 all eleven steps in 25 minutes (beside run 20), and on commit eabde60 all eleven in 20 minutes.
+The test command is `make ci`. It runs the model's tests and case check, the unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching, the floorplan check with its bad case, `signoff run --early` on the placed database, and every project check on its bad input, and ends with a line of passed and failed steps. On fresh clones of commits 8f4cf2c, d6beb2d and 0091569, `.ci/run` with an empty home folder passed all twelve steps of that time in 19, 17 and 21 minutes, on commit 25b6032 all eleven steps in 25 minutes (beside run 20), on commit eabde60 all eleven in 20 minutes, and on commit a8e547e all eleven in 39 minutes, beside two DRC draws of run 23.
 
 | Command | Result |
 | --- | --- |
