@@ -42,14 +42,14 @@ The bench stops after eight errors, so the longer streams were not reached on th
 
 The latency run also measures an ALU micro-op on bank 3 that is ready on arrival. It shows 5 cycles after it was taken when bank 3 granted a multiply in t, and 6 cycles after grants in t and t+1, against the specification's bound of 5. The old term gave the same 6 cycles in the same run (``multiply groups at -2 -1 cycles: ALU entry 32 on bank 3 issued 6 cycles after dispatch``), because the micro-op is still in W when the second multiply is granted. The miss is listed in ``signoff/pending``, and the plan gives its cause. The sustained dispatch of 4.0 and the peak issue of 6 in the workload run did not change. The review of the change (findings H1 to H4 in `Design review <../doc/design_review.rst>`_) found that an older multiply which becomes ready while the ALU entry waits holds it again, and that multiply-rich streams that no bench run contains dispatch fewer micro-ops per cycle under the new rule in the reviewer's model.
 
-The sign-off bench, coverage and mutant runs on the new sources: 16 of 16 bench items, lines 100%, branches 99.3%, 29 of 30 mutants caught. The survivor is the known bank-5 ``port_first`` mutant.
+On the new sources, sign-off's bench passed 16 of 16 items, coverage reached 100% of lines and 99.3% of branches, and 29 of 30 mutants were caught. The survivor is the known bank-5 ``port_first`` mutant.
 
 The payload macro's check derate
 --------------------------------
 
 The constraints derated the payload macro and the sensor with ``set_timing_derate -cell_delay``, 0.90 early and 1.10 late. OpenSTA applies ``-cell_delay`` to delay arcs only, so the macro's 50 ps setup time was taken at its typical value at SS. Both modes now add ``-cell_check 1.10``, early and late, on ``fakeregfile_32x46``. The macro's setup and hold times are 50 ps in every table of its view, so the late factor makes setup 55 ps and the early factor makes hold 55 ps, and neither check is made smaller. The sensor's setup and hold are budgets that hold at every corner, so only its arcs take the 10%. The hand-off SDC of both modes carries the same lines.
 
-Sign-off's path from the sensor's warning to a read enable of bank 1's first macro, on run 23:
+The path from the sensor's warning to a read enable of bank 1's first macro ends as below in ``make check-throttle`` on run 23, with sign-off's parasitics:
 
 .. code-block:: text
 
@@ -116,7 +116,7 @@ Run 23 is ``make gds views THREADS=10`` on a fresh clone of commit 3e1d5f6 with 
      - 6.5
      - 57,821
      - 7,624.8
-     - 755 SLVT, 13,841 RVT
+     - 755 SLVT, 13,841 RVT with the taps
    * - sign-off
      - +5.1
      - 0.0
@@ -125,7 +125,7 @@ Run 23 is ``make gds views THREADS=10`` on a fresh clone of commit 3e1d5f6 with 
      - 7,577.6
      - worst slew 313.3 ps at SS
 
-The routed failure ran from a registered flags result to the read enable of bank 1's first macro, the wakeup-select loop into the RAM read address. The swap stage's SLVT pass moved 43 cells on two endpoints and ended at +5.1 ps. Its recovery then put 12,224 cells on RVT and took back 31,222 swaps whose paths, into the macros' read enables and the matrix registers, fell under its floors. Run 20 had 25,799 RVT cells.
+The routed failure ran from a registered flags result to the read enable of bank 1's first macro, the wakeup-select loop into the RAM read address. The swap stage's SLVT pass swapped 43 cells on the two failing endpoints and reached +4.6 ps. Its recovery swapped 12,598 cells to RVT and ended at +5.1 ps, and it took back 31,222 swaps whose paths, into the macros' read enables and the matrix registers, fell under its floors. The routed block holds 12,224 RVT standard cells (13,841 with the taps in the flow's count), where run 20 had 25,799.
 
 The first sign-off run ended on SIGNOFF FAIL, only because of two rows of ``signoff/pending`` under which nothing failed any more:
 

@@ -68,7 +68,7 @@ Power breakdown at TT on the workload (`scripts/power_breakdown.py`, mW):
 | standard cells | 24.09 | 22.59 | 22.35 |
 | payload macros (kit view) and sensor | 54.28 | 54.28 | 54.27 |
 
-Every open target is listed in `signoff/pending` with its figure. The setup margin is spent on paths into the payload macros, whose setup checks now carry the 10% derate (5 ps each). The swap stage put 12,224 cells on RVT in run 23, against 25,799 in run 20, because its rounds took back the swaps on the paths into the macros' read enables and the matrix registers that fell under its floors, so the leakage did not fall further.
+Every open target is listed in `signoff/pending` with its figure. The setup margin is spent on paths into the payload macros, whose setup checks now carry the 10% derate (5 ps each). Run 23 ends with 12,224 RVT cells, against 25,799 in run 20, because the swap stage's rounds took back the swaps on the paths into the macros' read enables and the matrix registers that fell under its floors, so the leakage did not fall further.
 
 ## Releases and the ECO flow
 
