@@ -10,7 +10,7 @@ The picture shows run 23's routed block, made by the commands of `make picture-r
 
 ## Targets and results
 
-Run 23 is `make gds views THREADS=10` on a fresh clone of commit 3e1d5f6 with an empty build folder, followed on the same build by `make signoff THREADS=12 SIGNOFF_ARGS=--record` at commit d3e03f9 and `make signoff THREADS=12` at commit 73dbebf. These commits change no RTL, constraint or flow file after 3e1d5f6, so only sign-off ran again. The first sign-off run failed only on two rows of `signoff/pending` under which nothing failed any more, and the second, with those rows removed, ends on SIGNOFF OPEN with 28 checks passing. Every project check of `make signoff` passed in both. The figures below are run 23's (`runs/11_bank3_hold.rst`).
+Run 23 is `make gds views THREADS=10` on a fresh clone of commit 3e1d5f6 with an empty build folder, followed on the same build by `make signoff THREADS=12 SIGNOFF_ARGS=--record` at commit d3e03f9 and `make signoff THREADS=12` at commit 73dbebf. After 3e1d5f6 these commits change only the bench, the model, the documents and `signoff/pending`, and no RTL, constraint or flow file, so only sign-off ran again. The first sign-off run failed only on two rows of `signoff/pending` under which nothing failed any more, and the second, with those rows removed, ends on SIGNOFF OPEN with 28 checks passing. Every project check of `make signoff` passed in both. The figures below are run 23's (`runs/11_bank3_hold.rst`).
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -88,7 +88,7 @@ At 710c68a, `make signoff` builds release 1.0's routed database, runs the ECO of
 
 ## What is closed and what is open
 
-Closed: bank 3's hold after the age compare, with its bench runs, model and interface, and the payload macro's check derate in both modes and in the hand-off SDC (run 23, `runs/11_bank3_hold.rst`). The slew failure of run 20 at the `scan_en` loads, which the mode-by-mode hold repair removed (worst 313.3 ps in run 23). The fill stage's place: runs 17 and 18 placed it at mid-width, where it raised the global route's overflows from 52 to 318 or more and saved no hold cells, so it stays at the edges and the plan says so. Also closed: the specification (`doc/`), the reference model and its cases, the RTL and its self-checking bench (twelve runs; coverage and mutants in CI), the constraints for `func` and `shift`, and the flow from synthesis to a routed, filled database with DEF, netlist, SPEF, GDS and the hand-off views, which are read back into a test level of their own. The project's own checks pass on run 23, and each is seen to fail on a bad input (`make check-scripts-bad`, in CI).
+Closed: bank 3's hold after the age compare, with its bench runs, model and interface, and the payload macro's check derate in both modes and in the hand-off SDC (run 23, `runs/11_bank3_hold.rst`). The slew failure of run 20 at the `scan_en` loads is closed by the mode-by-mode hold repair (worst 313.3 ps in run 23). The fill stage's place: runs 17 and 18 placed it at mid-width, where it raised the global route's overflows from 52 to 318 or more and saved no hold cells, so it stays at the edges and the plan says so. Also closed: the specification (`doc/`), the reference model and its cases, the RTL and its self-checking bench (twelve runs; coverage and mutants in CI), the constraints for `func` and `shift`, and the flow from synthesis to a routed, filled database with DEF, netlist, SPEF, GDS and the hand-off views, which are read back into a test level of their own. The project's own checks pass on run 23, and each is seen to fail on a bad input (`make check-scripts-bad`, in CI).
 
 Open:
 
@@ -112,7 +112,7 @@ Known weaknesses:
 - The locked size setting (`cells = 100000`) is twice the specification's planned 50,000 cells, so `signoff`'s size bar is looser than the plan.
 - Each payload macro counts the power of the kit's typical view, about 3 mW on the workload, above the specification's 2 mW, and the grid is sized for it.
 - One mutant survives in the sign-off mutant runs: the lowest-port choice of a flags result in bank 5, which only changes the stored live side of address micro-ops, which never read it.
-- Icarus cannot compile the top bench, which runs on Verilator. The unit benches and the reset and scan runs use Icarus.
+- Icarus cannot compile the top bench, which runs on Verilator. The reset and scan runs use Icarus.
 - OpenSTA stops with signal 11 in its fanout check on the routed database, so the flow's routed summaries count slew and capacitance only. Sign-off's electrical check covers fanout.
 - `extract_parasitics` leaves many routed nets of the database in memory without segments, so every stage that extracts writes its database first or extracts in a session of its own.
 - The payload macros have only a typical view (derated by 10%), so every timing figure through them is an estimate, and so are the Liberty views of the block.
