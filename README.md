@@ -124,7 +124,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 ## Use
 
-The test command is `make ci`. It runs the model's tests and case check, the unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching, the floorplan check with its bad case, `signoff run --early` on the placed database, and every project check on its bad input, and ends with a line of passed and failed steps. On fresh clones of commits 8f4cf2c, d6beb2d and 0091569, `.ci/run` with an empty home folder passed all twelve steps of that time in 19, 17 and 21 minutes, on commit 25b6032 all eleven steps in 25 minutes (beside run 20), on commit eabde60 all eleven in 20 minutes, and on commit a8e547e all eleven in 39 minutes, beside two DRC draws of run 23.
+The test command is `make ci`. It runs the model's tests and case check, the unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching, the floorplan check with its bad case, `signoff run --early` on the placed database, and every project check on its bad input, and ends with a line of passed and failed steps. On fresh clones of commits 8f4cf2c, d6beb2d and 0091569, `.ci/run` with an empty home folder passed all twelve steps of that time in 19, 17 and 21 minutes, on commit 25b6032 all eleven steps in 25 minutes (beside run 20), on commit eabde60 all eleven in 20 minutes, and on commits a8e547e and 75dee76 all eleven in 39 and 40 minutes, the first beside two DRC draws of run 23. The commits after 75dee76 change only documents and the text of the project's own rows in `signoff/pending`.
 
 | Command | Result |
 | --- | --- |
